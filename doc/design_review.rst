@@ -1,0 +1,257 @@
+=========================
+Rosebay-VRC design review
+=========================
+
+The plan of Rosebay-VRC was read against the statement of work before design
+work started. Each concrete case was worked through the plan step by step, and
+the budgets were recomputed, covering area and pins against the floorplan,
+timing across boundaries and corners, the clock and power plans and the
+hazards of the design. A finding was kept only where a failing case could be
+shown. R1 to R8 are the serious findings of the first reading and M1 to M12
+its minor ones. A second reading of the revised plan gave C1 to C6. The fixes
+are in *Rosebay-VRC specification* and *Rosebay-VRC interface*.
+
+A state stays planned until the run named beside it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - In a dense volume a ray crosses a brick face every fourth voxel, so
+       one step in five was a map lookup. A lane gave 0.8 samples a cycle and
+       the throughput tile took 3,995 to 4,333 cycles before bank conflicts.
+     - serious
+     - A step that enters another brick reads its map entry in S4 beside its
+       bank read. Samples are counted apart from skips, lookups and replays.
+     - ``+test=workload``, dense-march window at 4 x ``NUM_LANES`` samples a
+       cycle, ``tile_cycles`` and ``tile_samples``
+     - planned
+   * - R2
+     - A 200-step ray dispatched last ended the tile at 4,253 cycles, and
+       geometric ray lengths with a mean of 48 gave 3,906 to 4,368.
+     - serious
+     - Rays go to the partition and lane with the fewest rays in flight. The
+       reference model gives a cycle estimate of the throughput tile before
+       the RTL is measured.
+     - ``+test=workload`` ``tile_cycles`` against the model's estimate, and
+       ``+test=stream`` with the longest ray dispatched last, its cycle count
+       recorded
+     - planned
+   * - R3
+     - At 62%, a 199 x 118 um partition less 7,022 um2 of macros left
+       0.116 um2 a cell for 65,000 cells, 12,000 of them scan flops of
+       0.36 um2. With 0.08 um2 for the rest it was 67% full, and
+       2 x 118 + 56 um exceeded the 290 um outline height.
+     - serious
+     - Partitions of about 210 x 125 um, a 60 um spine and an outline of about
+       430 x 310 um, corrected from the first synthesis
+     - floorplan check, each placed partition at 62% at first placement
+     - planned
+   * - R4
+     - With fill always valid, the next tile's map and brick beats arrived
+       while the current tile still marched, and the map writes took the port
+       that S4 needs.
+     - serious
+     - A tile's first fill beat is accepted only when the previous tile is
+       resolved and no partition is busy.
+     - ``+test=stream``, back-to-back tiles with fill always valid, against
+       the model, and an assertion that no bank or map macro is written while
+       its partition is busy
+     - planned
+   * - R5
+     - ``rst_n`` fell mid-cycle with ``ray_valid`` and ``ray_ready`` high. The
+       ready flop stayed high to the next edge, the sender counted the ray as
+       sent, and the skid buffer was cleared.
+     - serious
+     - Each ready output, ``pready`` included, is ANDed with the raw reset of
+       its domain.
+     - ``+test=reset``, each reset at random phases with valid and ready
+       high, sender and receiver counts compared
+     - planned
+   * - R6
+     - A saturated Q7.13 inverse made a (0, 0, 1) ray from x = 10.75 cross into
+       column 11 at t = 32, and an origin clipped onto x = 64.0 with a negative
+       direction started outside the volume.
+     - serious
+     - Origin in Q7.6, inverse of the unit direction as sign and Q13.12 with
+       all ones for an axis never crossed, and the start voxel one less for a
+       negative direction on an integer coordinate
+     - ``+test=directed``, rays along each axis and near it, on faces and
+       edges, against the model
+     - planned
+   * - R7
+     - The last hit, for pixel 2, was counted on arrival. The result read
+       fetched pixel 2's stale words one cycle later, and ``u_depth2`` saw a
+       merge write and a result read in one cycle.
+     - serious
+     - A ray is resolved when its message leaves the merge's write stage, and
+       the result read starts only with the merge pipeline empty.
+     - ``+test=directed``, pixel 2's ray retiring last and nearer than the
+       opaque depth, and an assertion that no tile-buffer macro is read and
+       written in one cycle
+     - planned
+   * - R8
+     - With VDD and VSS bumps alternating on a 50 um grid, about 24 VDD bumps
+       carry the block, 10.5 mA each for the SRAMs alone, and the top's drop
+       came to about 2.4% against a 1.6% share.
+     - serious
+     - The 2.4% at the dense-march power is shared as 0.5% in a partition and
+       1.9% in the top, and the straps on M7 to M9 are derived from the current
+       per bump.
+     - early IR run of the top with each bump as a source and the dense-march
+       activity, and the partition's IR run
+     - planned
+   * - M1
+     - The frame of the opaque depth was not defined, so a hit and a depth
+       could not be compared.
+     - minor
+     - Opaque depth is the ray parameter from the ray word's origin, which the
+       upstream units deliver.
+     - ``+test=workload`` and ``+test=directed`` against the model
+     - planned
+   * - M2
+     - An axis-aligned frontal view sent each partition's rays to four banks
+       and two map macros.
+     - minor
+     - The map macro is hashed by brick coordinates. The bank hash was later
+       changed to the folded slot index (C5).
+     - ``+test=stream``, ``TILE_REPLAYS`` of an axis-aligned frontal view
+     - planned
+   * - M3
+     - A tile of fewer than 128 bricks waited for all of its depth before its
+       rays could start.
+     - minor
+     - Rays start after the fill alone, and the merge holds a hit whose pixel
+       has no depth yet.
+     - ``+test=order``, depth delayed past the march
+     - planned
+   * - M4
+     - The ray word carries no direction vector, so a level change had no way
+       to find the finer boundaries.
+     - minor
+     - Boundaries at another level are formed from ``tM`` by multiples of
+       ``tD``.
+     - ``+test=workload`` and ``+test=directed`` against the model
+     - planned
+   * - M5
+     - With eight rays in a lane, each steps every eighth cycle, not within
+       seven.
+     - minor
+     - None. The 7-cycle bound of the statement of work is read as the loop
+       latency, which a lone ray meets.
+     - lane assertion that an entry issues again no earlier than 7 cycles
+       after its last step
+     - planned
+   * - M6
+     - Power averaged over a whole run is diluted by the fill and result
+       phases.
+     - minor
+     - Power and IR drop are taken over the dense-march window.
+     - IR runs between ``dense_start_ns`` and ``dense_end_ns``
+     - planned
+   * - M7
+     - Fill and march of one partition do not overlap, so a throughput over
+       the whole tile could not reach the stated rate.
+     - minor
+     - Throughput is counted over the march, from the last fill beat to the
+       first result beat.
+     - ``+test=workload`` ``tile_cycles``
+     - planned
+   * - M8
+     - M7 runs vertically only, so the clock could not run along the spine on
+       it.
+     - minor
+     - The clock runs along the spine on M6.
+     - floorplan check of routing layers, clock tree report of the top
+     - planned
+   * - M9
+     - Shift on the ``clk`` pin does not move the ``tck`` flops.
+     - minor
+     - The ``tck`` flops are left out of the chains.
+     - scan shift simulation through all chains on the final netlist
+     - planned
+   * - M10
+     - The 480 um trunk alone takes about 250 ps of the 650 ps insertion.
+     - minor
+     - A partition's tree is held to 350 ps.
+     - insertion and skew in the sign-off timing of the partition and the top
+     - planned
+   * - M11
+     - Fill, APB, TAP and scan pins sit far from the spine logic they feed.
+     - minor
+     - They are registered first in the spine, with repeaters in the
+       channels. Fill then has about 490 ps for about 150 um.
+     - port budgets at sign-off of the top
+     - planned
+   * - M12
+     - Adding 4 mW to each 256x64 would count the power in its Liberty twice.
+     - minor
+     - The Liberty already charges about 2.8 mW, so 1.2 mW is added to each
+       256x64.
+     - power report of the IR runs
+     - planned
+   * - C1
+     - With ``tck`` stopped, ``trst_n`` could not reset a TAP built from
+       synchronous-reset flops, so ``test_mode`` could stay 1.
+     - serious
+     - The TAP controller state, the instruction register and the
+       ``test_mode`` and ``bist_run`` flops are reset asynchronously by
+       ``trst_n``.
+     - ``+test=tap``, ``trst_n`` with ``tck`` stopped, and the four-state
+       simulation with no control output unknown after reset
+     - planned
+   * - C2
+     - A tile whose rays all miss was resolved with part of its depth missing,
+       and the result read streamed pixels whose depth was not yet written.
+     - serious
+     - The result read also waits for all 128 depth beats.
+     - ``+test=order``, result read against late depth
+     - planned
+   * - C3
+     - Hits of the next tile found pixels marked as written by the previous
+       tile and were merged into its buffer.
+     - serious
+     - The next tile's rays are accepted only after the previous tile is
+       resolved. The merge holds hits from a tile's resolution until its
+       result read starts, and the record of written pixels is cleared then.
+     - ``+test=order``, the next tile's hits against the previous tile's
+       buffer with the depth late
+     - planned
+   * - C4
+     - With the bank and map arbiters deciding apart, a lane could win its
+       bank and lose its map macro while another lane did the opposite, and
+       the pattern could repeat on each replay.
+     - serious
+     - One rotating lane priority a cycle is shared by all bank and map
+       arbiters, and a lane is granted only with all the macros it needs.
+     - ``+test=workload``, dense-march tile in which all lanes contend for
+       the macros, and an assertion that the first requesting lane in priority
+       order is granted
+     - planned
+   * - C5
+     - The fill delivers bricks by slot without their coordinates, so the fill
+       writer could not compute a bank hashed by brick coordinates.
+     - serious
+     - The bank is hashed by the folded slot index.
+     - ``+test=workload`` against the model, and ``+test=stream``
+       ``TILE_REPLAYS`` of an axis-aligned frontal view
+     - planned
+   * - C6
+     - After ``rst_n`` alone the core's configuration returned to its reset
+       values while the APB registers kept the written ones, and an APB write
+       completed during the core reset while its transfer was lost.
+     - serious
+     - ``pready`` is low while the core is in reset. After release the core
+       asks for the configuration, and its readies stay low until it has
+       arrived.
+     - ``+test=reset``, ``rst_n`` alone in mid-traffic with an APB write in
+       flight, then a tile checked against the model with the written values,
+       and ``+test=apb``
+     - planned

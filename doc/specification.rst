@@ -1,0 +1,930 @@
+=========================
+Rosebay-VRC specification
+=========================
+
+Rosebay-VRC finds the first visible voxel along the ray of each pixel in a
+32x32-pixel tile and merges it with the tile's rasterized opaque depth. One
+block sits in each shader engine of a tile-based deferred GPU, four to a chip,
+and serves terrain and medical volume display. It is built on ASAP7 for a core
+clock of 1.05 GHz (0.952 ns) as four identical hardened partitions
+(``vrc_part``) around a shared top (``vrc_top``), with about 295,000 cells and
+56 SRAM macros.
+
+The ports, word formats, registers and the outcome of each conflict at the
+ports are specified in *Rosebay-VRC interface*. The requirements are those of
+the statement of work.
+
+Tile processing
+===============
+
+A tile passes through three phases.
+
+Fill
+   The fill stream broadcasts the tile's volume to all four partitions. It
+   carries 128 beats of brick map and then two beats for each occupied brick,
+   at most 255 bricks. Each partition writes the map and the bricks into its
+   macros and builds its occupancy bits. The depth stream loads the tile's
+   1,024 opaque depths into the top's tile buffer at the same time.
+
+March
+   Rays are accepted after the last fill beat, one a cycle. The top sends each
+   ray to a partition, where a march lane steps it through the volume until it
+   hits a voxel, leaves the volume, passes the far plane or reaches the step
+   limit. Each ray returns one hit message (a miss included), and the top
+   merges each hit into the tile buffer.
+
+Results
+   When all rays of the tile are resolved and all of its depth is written, the
+   top streams the tile buffer out in pixel order, four pixels a beat.
+
+The bricks and the map are single-buffered, so the next tile's first fill beat
+waits until all rays of the current tile are resolved and no partition is busy.
+The tile buffer holds one tile, so the next tile's first depth beat waits until
+the last result beat of the current tile has been read from it. The result
+phase of a tile therefore overlaps the fill and the start of the march of the
+next. Rays do not wait for depth. The merge holds a hit whose pixel has no depth
+yet, so you can send a small tile's rays before its depth is complete.
+
+A ray is resolved when its hit message leaves the merge's write stage. A tile is
+resolved when its last ray (``ray_last``) has been accepted and all of its rays
+are resolved.
+
+Units
+=====
+
+The top holds the units that see the block's ports and the tile buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``vrc_dispatch``
+     - Ray input skid buffer, ray credits of each partition, choice of the
+       partition with the fewest rays in flight
+   * - ``vrc_fill_bcast``
+     - Fill input and its registered broadcast to the four partitions
+   * - ``vrc_depth_in``
+     - Depth input and the depth writes into the tile buffer
+   * - ``vrc_merge``
+     - Arbitration among the four partitions' hit FIFOs and the
+       read-modify-write pipeline of the tile buffer
+   * - ``vrc_tile_buffer``
+     - ``u_depth0`` to ``u_depth3`` and ``u_record0`` to ``u_record3``
+   * - ``vrc_result_out``
+     - Result reads and the result output
+   * - ``vrc_tile_ctrl``
+     - Tile phases, ray and hit counts, the tile counters and the error flags
+   * - ``vrc_apb_regs``
+     - APB4 slave, registers, configuration transfer into ``clk`` and
+       snapshot reads of core values
+   * - ``vrc_tap``
+     - IEEE 1149.1 TAP
+   * - ``vrc_mbist``
+     - Memory BIST engine, one in the top and one in each partition
+
+The partition holds the march.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``vrc_part_ports``
+     - Boundary registers, input FIFOs for rays and fill (8 entries each) and
+       the credit returns
+   * - ``vrc_ray_setup``
+     - Initial DDA state of each ray (three pipelined multipliers) and the
+       choice of lane
+   * - ``vrc_fill_write``
+     - Writes map and brick beats into the macros and builds the occupancy bits
+   * - ``vrc_occupancy``
+     - 64 occupancy bits at the 16-voxel level and 512 at the 8-voxel level
+   * - ``vrc_lane``
+     - One march lane of eight rays. There are ``NUM_LANES`` of them.
+   * - ``vrc_xbar``
+     - Lane-to-bank and lane-to-map crossbars and their arbitration
+   * - ``vrc_hit_queue``
+     - Collects hit messages from the lanes and sends them to the top
+   * - ``vrc_mbist``
+     - Memory BIST engine of the partition's 12 macros
+
+``NUM_LANES`` is a parameter of ``vrc_top`` that is passed to the partitions.
+It is planned at 4 and can be set from 2 to 5 after trial synthesis. Figures in
+this document are for 4 lanes unless they say otherwise.
+
+SRAMs, clock gates, the test clock mux, synchronizers and lockup latches are
+used only through one-module wrappers: ``vrc_sram_256x64``
+(``fakeram_256x64``), ``vrc_sram_256x32`` (``fakeram7_256x32``),
+``vrc_clock_gate`` (ICG with test enable), ``vrc_clock_mux``, ``vrc_sync``
+(two-flop synchronizer), ``vrc_reset_sync`` and ``vrc_lockup``.
+
+The march
+=========
+
+Number formats
+--------------
+
+A time is an unsigned 24-bit value in units of 2\ :sup:`-16` voxel (Q8.16)
+and saturates at ``T_INF = 24'hFFFFFF``. Below, ``sat(v) = min(v, T_INF)``, and
+sums and products are formed in full before they are saturated. The ray word
+gives the origin as unsigned Q7.6 and the inverse of the unit direction as a
+sign and a Q13.12 magnitude for each axis (*Rosebay-VRC interface*, Ray word).
+
+Ray state
+---------
+
+Each lane holds eight rays in its ray table. A ray's entry contains:
+
+- the voxel ``c = (cx, cy, cz)``, signed, inside the volume when each is 0 to 63
+- for each axis, the direction ``pos`` (1 for a positive direction), the step
+  ``tD`` between boundaries and the time ``tM`` of the next boundary
+- ``t_cur``, the time at which the ray entered its current voxel
+- the brick slot and its valid bit
+- the word cache (one 64-bit bank word, its sub-cube tag and a valid bit)
+- the counters ``steps`` (9 bits, wrapping), ``samples`` (9 bits), and
+  ``skips``, ``lookups`` and ``replays`` (8 bits each, saturating)
+
+Ray setup
+---------
+
+``vrc_ray_setup`` computes the entry from the ray word. For each axis, let
+``o`` be the origin (13 bits, 1/64 voxel), ``g`` the inverse magnitude (25
+bits, 1/4096) and ``neg`` the sign bit.
+
+1. The start voxel is ``c = o >> 6``, less one when ``neg`` is set and
+   ``o[5:0] == 0``. A ray on a voxel face that moves in the negative direction
+   therefore starts in the voxel below the face.
+2. If any ``c`` is outside 0 to 63, the ray is outside the volume. It takes one
+   issue slot that counts as nothing and retires as a miss with reason 1 and
+   all counters at zero.
+3. The distance to the first boundary, in 1/64 voxel (1 to 64), is
+   ``d = (c + 1) * 64 - o`` for a positive direction and ``d = o - c * 64`` for
+   a negative one.
+4. An axis whose ``g`` is all ones is inactive, with ``tD = tM = T_INF``. This is
+   exact, because a boundary is at least 1/64 voxel away and no path in the
+   volume is longer than 111 voxels.
+5. Otherwise ``tD = sat(g << 4)`` and ``tM = sat((d * g) >> 2)``, where the
+   shift takes the floor of the exact product.
+6. ``t_cur`` is 0, the slot and the word cache are invalid and the counters are
+   zero.
+
+The step loop
+-------------
+
+A lane issues at most one step a cycle, round robin among its ready rays (the
+pointer moves past the winner). A step passes through seven stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - S0 issue
+     - Pick a ready ray and read its table entry
+   * - S1 classify
+     - Read the occupancy at the 16- and 8-voxel levels, test the slot and the
+       word cache, form the boundary times ``tL`` of the step's level
+   * - S2 select
+     - Compare the three ``tL`` and select the axis, in one cycle
+   * - S3 advance
+     - Form the new voxel on the selected axis and its ``tM``, test for exit,
+       form the bank and map requests
+   * - S4 request
+     - Crossbar arbitration, macro address and enable
+   * - S5 data
+     - Macro read data through the return crossbar
+   * - S6 write back
+     - Density test, outcome, table update, hit message to ``vrc_hit_queue``
+
+A ray issued in cycle *t* can issue again in cycle *t* + 7 at the earliest. A
+lone ray in a lane therefore steps once in seven cycles, and with eight ready
+rays each steps once in eight while the lane issues in each cycle.
+
+Classify
+--------
+
+The step's kind and level ``L`` follow from the first line of this table that
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Condition
+     - Kind
+     - ``L``
+   * - 16-voxel occupancy bit of ``c >> 4`` is clear
+     - skip
+     - 16
+   * - 8-voxel occupancy bit of ``c >> 3`` is clear
+     - skip
+     - 8
+   * - the slot is not valid
+     - lookup
+     -
+   * - the slot is ``8'hFF`` (empty brick)
+     - skip
+     - 4
+   * - otherwise
+     - sample
+     - 1
+
+For each axis, ``m = (pos ? ~c : c) & (L - 1)`` is the number of voxels left in
+the ``L``-cell along that axis, and ``tL = sat(tM + m * tD)`` is the time at
+which the ray leaves the cell across that axis. For a sample ``m`` is 0 and
+``tL`` equals ``tM``.
+
+Select
+------
+
+The selected axis ``a`` has the smallest ``tL``. Ties go to the lowest axis in
+the order x, y, z. The step's exit time is ``t_new = tL[a]``.
+
+Advance
+-------
+
+Skips and samples advance the ray to a new voxel ``c'``. A lookup does not
+advance.
+
+- On the selected axis, the new voxel is ``(c | (L - 1)) + 1`` for a positive
+  direction and ``(c & ~(L - 1)) - 1`` for a negative one, and the new
+  ``tM = sat(tL + tD)``.
+- On each other axis ``b``, let ``R = t_new - tM[b]`` as a signed value. The
+  number of its boundaries that the ray crosses before ``t_new`` is ``j = 0``
+  when ``R <= 0``, and otherwise ``j = floor((R - 1) / tD[b]) + 1``. The new
+  voxel is ``c[b] + j`` for a positive direction and ``c[b] - j`` for a negative
+  one, and the new ``tM[b] = sat(tM[b] + j * tD[b])``.
+- The ray exits when the new voxel on the selected axis is outside 0 to 63.
+
+Because ``tL[b]`` is at least ``t_new``, ``j`` is at most ``m[b]``, so the
+new voxel stays in the ``L``-cell and ``j - 1`` fits in four bits. The reference
+model asserts this. For a sample ``j`` is always 0, so only skips need the
+division. Skips read no macro, so the division can be spread over S3 to S6, one
+or two quotient bits a stage, without delaying a memory request. A level change
+needs no direction vector, because the boundary times at the coarser level are
+formed from ``tM`` and ``tD`` as above.
+
+Sample and lookup
+-----------------
+
+A sample tests the current voxel ``c`` (before the advance). With
+``l = c & 3`` on each axis, the voxel lies in sub-cube
+``q = {lz[1], ly[1], lx[1]}`` of its brick, at byte ``{lz[0], ly[0], lx[0]}``
+of that sub-cube's 64-bit word. The word comes from the word cache when the
+cache is valid with tag ``q``, and otherwise from a read of bank
+``q ^ hs(slot)`` at address ``slot`` (see Memories). The sample hits when
+``cfg_density_lo <= density <= cfg_density_hi``.
+
+When the new voxel is inside the volume and in another brick
+(``c' >> 2 != c >> 2``), the same step reads the map entry of brick ``c' >> 2``
+in S4 beside its bank read. A brick map lookup therefore takes no issue slot of
+its own, except after a skip or for a new ray. A lookup step reads the map entry
+of brick ``c >> 2`` and does not advance.
+
+Outcome
+-------
+
+A step that lost arbitration in S4 is cancelled at write-back. Its entry stays
+as it was except that ``replays`` is incremented, and it does not count as a
+step.
+
+Any other step first updates the counters, ``steps`` by one and ``samples``,
+``skips`` or ``lookups`` by one according to its kind. This includes the step
+on which the ray retires. The first of these rules that applies then decides
+the step.
+
+1. A sample that hits retires the ray as a hit, with ``t = t_cur``, voxel ``c``,
+   the density and reason 0.
+2. An advance that exits retires the ray as a miss with reason 1.
+3. An advance with ``t_new >= cfg_t_far`` retires the ray as a miss with
+   reason 3.
+4. When ``steps`` (after its increment, 9 bits) equals ``cfg_step_limit``, the
+   ray retires as a miss with reason 2. A limit of 0 means 512.
+5. Otherwise the entry is written back.
+
+On write-back an advance sets ``c``, ``tM`` and ``t_cur = t_new``. A lookup sets
+the slot to the entry read and marks it valid. A sample into another brick does
+the same with the entry read beside it, and a sample within its brick keeps its
+slot. A skip invalidates the slot. After a bank read the word cache holds that
+word with tag ``q``, and it is invalidated whenever the slot changes or becomes
+invalid.
+
+A miss carries ``t = T_INF`` and a voxel and density of zero. A ray crosses at
+most 190 voxels (3 x 64 - 2), so ``samples`` cannot wrap, and a ray retires
+by its 512th step at the latest. Only samples count toward throughput. Skips,
+lookups and replays are counted apart and reported per tile (*Rosebay-VRC
+interface*, APB registers).
+
+The retiring step sends the ray's hit message to ``vrc_hit_queue``. The ray's
+table entry is freed when the queue accepts the message, so a full queue holds
+the ray in the lane.
+
+Arbitration and replay
+----------------------
+
+A step needs its bank when it samples without a cache hit, and its map macro
+when it looks up or samples into another brick. Skips and cached samples need
+no macro and are not cancelled.
+
+``vrc_xbar`` keeps one rotating lane priority for each cycle, shared by the
+eight bank arbiters and the four map arbiters. The lanes are considered in
+priority order, and a lane is granted when all macros its step needs are still
+free. A lane that is not granted reserves nothing, and its step is replayed. The
+pointer advances by one lane each cycle.
+
+In each cycle with a request, the first requesting lane in priority order finds
+its macros free and is granted. A ray retires within 512 steps, so the
+number of granted steps of a tile is bounded, and no step can be replayed
+without end. A lane holds no macro while it waits for another, so two
+lanes cannot block each other.
+
+Fill writes and BIST have the macros to themselves while they run. No ray marches while a fill
+is in progress, so they do not meet a lane request.
+
+Dispatch
+--------
+
+The top sends a ray to the partition with the fewest rays in flight (rays sent
+less hit messages received) among those that have a ray credit. Ties go to the
+lowest partition number. Inside the partition, a ray leaving setup goes to the
+lane with the fewest rays, ties to the lowest lane, and waits when all lanes
+hold eight. A partition starts a ray only after it has written the tile's last
+fill beat. Sending each ray where the fewest rays are in flight shortens the
+tail of the tile.
+
+Merge and results
+-----------------
+
+``vrc_merge`` takes one hit message at a time from the four partitions' hit
+FIFOs, in turn, and passes it through a read-modify-write of the pixel's depth
+and record words. A hit replaces the stored pixel only when it is nearer, by the
+rule in *Rosebay-VRC interface*, Results. Miss messages write nothing but pass
+the pipeline so that they count as resolved. A hit whose pixel has no depth in
+this tile yet waits at the head of its FIFO while the other FIFOs go on. The
+order of the tile-buffer accesses is given in *Rosebay-VRC interface*,
+Conflicts and order.
+
+The result read starts when the tile is resolved, all 128 depth beats are
+written and the merge pipeline is empty. It reads address 0 to 255 of all eight
+tile-buffer macros, one address a beat.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 8 50
+
+   * - Instance
+     - Macro
+     - Count
+     - Content
+   * - ``u_bank0`` to ``u_bank7`` in each partition
+     - 256x64
+     - 32
+     - Bricks. Slot ``s`` at address ``s``, one 2x2x2 sub-cube a word
+   * - ``u_map0`` to ``u_map3`` in each partition
+     - 256x32
+     - 16
+     - Brick map, 4,096 entries of 8 bits, four to a word
+   * - ``u_depth0`` to ``u_depth3`` in the top
+     - 256x32
+     - 4
+     - Opaque depth of the tile
+   * - ``u_record0`` to ``u_record3`` in the top
+     - 256x32
+     - 4
+     - Hit records of the tile
+
+Each is single-ported. Inside its wrapper the macro instance is ``u_macro``.
+
+Brick map
+---------
+
+Brick ``(bx, by, bz)`` (each 0 to 15) has its entry in map macro
+``m = bx[1:0] ^ by[1:0] ^ bz[1:0]``, at address ``{bz, by}``, in byte
+``bx[3:2]`` of the word (bits ``8*bx[3:2]+7`` to ``8*bx[3:2]``). An entry holds
+the brick's slot, 0 to 254, or ``8'hFF`` for an empty brick.
+
+The map is hashed with the brick coordinates because lookups are made by
+coordinates, and because neighbouring bricks along any axis then fall in
+different macros, which spreads the lookups of neighbouring rays. A map beat
+carries 32 entries, two rows of 16 bricks (``by = 2*(k%8)`` and
+``2*(k%8) + 1`` of ``bz = k/8`` for beat ``k``), so it writes one word into each
+map macro for each row. That is two writes a macro, so map beats are written
+one every second cycle.
+
+Brick banks
+-----------
+
+Within a brick, local voxel ``(lx, ly, lz)`` (each 0 to 3) lies in sub-cube
+``q = {lz[1], ly[1], lx[1]}`` at byte ``{lz[0], ly[0], lx[0]}`` (bits
+``8*byte+7`` to ``8*byte``). Sub-cube ``q`` of slot ``s`` is stored in bank
+``q ^ hs(s)`` at address ``s``, where
+``hs(s) = s[2:0] ^ s[5:3] ^ {1'b0, s[7:6]}`` folds the slot index.
+
+The bank hash uses the slot index and not the brick coordinates, because the
+fill delivers bricks in slot order without their coordinates (the map gives the
+slot of a brick, not the brick of a slot). Neighbouring bricks hold different
+slots, so the sub-cubes that rays of neighbouring pixels need at one time spread
+over the eight banks, where without a hash an axis-aligned view would send each
+partition's rays to four banks. An XOR with one value per slot keeps the eight
+sub-cubes of a brick in eight different banks.
+
+Brick beat ``h`` of a slot carries the 32 voxels with ``lz[1] = h``, which are
+four sub-cubes in four different banks, one word each. Brick beats are
+therefore written one a cycle. The fill writer reorders the bytes, since byte
+``b`` of the beat is voxel ``lx = b[1:0]``, ``ly = b[3:2]``, ``lz = {h, b[4]}``
+(*Rosebay-VRC interface*, Fill beats).
+
+Occupancy
+---------
+
+Occupancy bit ``occ8[{z8, y8, x8}]`` (512 bits, ``x8 = cx[5:3]`` and so on) is
+set when any of the eight bricks of that 8-voxel cell has a map entry other than
+``8'hFF``. ``occ16[{z16, y16, x16}]`` (64 bits) is the OR of its eight ``occ8``
+bits. The bits are flops, cleared by the first fill beat of each tile and built
+from the map beats.
+
+Tile buffer
+-----------
+
+Pixel ``p`` (0 to 1,023) has its depth in ``u_depth[p[1:0]]`` and its record in
+``u_record[p[1:0]]``, both at address ``p[9:2]``. A depth beat carries eight
+pixels, two for each macro, so depth beats are written one every second cycle,
+and the same writes clear the pixels' records. A result beat reads one address
+of all eight macros, which gives four pixels.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.952 ns
+     - Core, partitions, BIST. 10 ns in scan shift.
+   * - ``pclk``
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+   * - ``tck``
+     - 20 ns
+     - TAP, asynchronous to both
+
+Each domain crosses into another only through ``vrc_sync`` or a
+request/acknowledge handshake whose data is held stable. Configuration goes
+from ``pclk`` to ``clk``, snapshots of core values from ``clk`` to ``pclk``,
+``test_mode`` and ``bist_run`` from ``tck`` to ``clk``, and the BIST status from
+``clk`` to ``tck``.
+
+The block is closed in four timing modes, each for setup at SS and for hold at
+SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - All clocks from their pins. ``test_mode`` is 0.
+   * - ``shift``
+     - ``clk`` at 10 ns (100 MHz) on the ``clk`` pin, ``scan_en`` high, the TAP
+       holding ``SCAN_MODE``. The ``pclk`` domain runs from ``clk``.
+   * - ``capture``
+     - ``clk`` at 0.952 ns, ``scan_en`` low, the TAP holding ``SCAN_MODE``,
+       ``tck`` stopped. Broadside (launch-off-capture) pairs are timed here.
+   * - ``mbist``
+     - ``clk`` at 0.952 ns, the TAP holding ``MBIST_RUN``. The engines run the
+       macros at speed.
+
+In ``shift`` and ``capture`` the ``pclk`` domain is clocked from ``clk`` through
+the test clock mux (``vrc_clock_mux``, selected by the synchronized
+``test_mode``), so the ``pclk`` paths must also meet 0.952 ns. ``tck`` stays a
+separate clock in all modes. The mux is not glitch-free, so you select and
+leave ``SCAN_MODE`` only while the block is idle, and you apply all three resets
+after leaving it.
+
+Resets
+======
+
+There is one asynchronous active-low reset for each clock domain. The top
+synchronizes ``rst_n`` and ``presetn`` in their domains with
+``vrc_reset_sync`` (asynchronous assertion, release on the second edge). The
+core reset reaches each partition as a synchronous ``rst_n``, registered once
+more near the partition and again at its boundary. ASAP7 has no scan flop with
+an asynchronous reset, so all flops except the reset synchronizers and the TAP
+flops named below use a synchronous reset or none. Each ready output
+(``ray_ready``, ``fill_ready``, ``depth_ready`` and ``pready``) is ANDed with the
+raw reset of its domain, so no port accepts a transfer in the cycle in which its
+reset arrives. A reset does not clear the contents of the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles (15.2 ns)
+     - The ``pclk`` side must sample the core reset through its two-flop
+       synchronizer to stall APB and restart the configuration transfer, which
+       takes one ``pclk`` period (10 ns) plus the capture window. The length also
+       lets each credit and message that is in flight across a partition
+       boundary (about four register stages) land while both ends are in reset.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - The flops of the domain see the reset on at least two edges, and the
+       core side drops the acknowledge of an abandoned transfer (within a few
+       ``clk`` cycles) before the ``pclk`` side leaves reset with its
+       synchronizers at zero.
+   * - ``trst_n``
+     - 1 ns, with no ``tck`` edge needed
+     - The TAP flops are reset asynchronously. The length is the flops' minimum
+       reset pulse with margin. Tests hold it for 2 ``tck`` cycles.
+
+Core reset
+----------
+
+``rst_n`` alone clears the core. Tiles, rays in flight, the partitions, the hit
+FIFOs, the tile-buffer control, the tile counters, the BIST engines and the
+core's working copy of the configuration return to their reset state, and the
+credits return to full at both ends of each partition boundary.
+
+- ``ray_ready``, ``fill_ready`` and ``depth_ready`` fall in the cycle in which
+  ``rst_n`` falls.
+- Rays, fill beats and depth beats already accepted, the hits of the tile and
+  its results are lost. A result beat can still be taken in the cycle in which
+  the reset arrives. The rest of the tile is not sent, and the next result beat
+  after the reset is beat 0 of a new tile.
+- The ``pclk`` side holds ``pready`` low from the time it sees the core reset
+  (within three ``pclk`` cycles) until the reset has ended. A transfer that
+  meets the reset waits and then completes.
+- After release, the core asks the ``pclk`` side for the configuration. The
+  ready outputs stay low, and nothing is sent to a partition, until the
+  configuration has arrived (``STATUS`` bit 1 then reads 1).
+- A BIST run stops, and the engines return to idle with done and fail cleared.
+  If ``MBIST_RUN`` is still the TAP instruction, the run starts again when the
+  reset ends.
+
+APB reset
+---------
+
+``presetn`` alone returns the registers to their reset values and clears
+``irq``.
+
+- ``pready`` falls at once. A transfer in progress is abandoned, and you repeat
+  it after the reset.
+- A configuration transfer or snapshot read in flight is abandoned, and the core
+  side of the handshake returns to idle.
+- After release the ``pclk`` side sends the reset configuration to the core,
+  which takes it at the next tile boundary. The tile in progress goes on with
+  its working copy.
+
+TAP reset
+---------
+
+``trst_n`` alone puts the TAP into Test-Logic-Reset with ``IDCODE`` as the
+instruction, and sets ``test_mode`` and ``bist_run`` to 0. The TAP controller
+state, the instruction register and the ``test_mode`` and ``bist_run`` flops are
+reset directly by ``trst_n``, so ``tck`` need not run. A running BIST stops and
+its engines return to idle. Done and fail keep their values until the next run.
+Functional traffic is not affected.
+
+Resets together
+---------------
+
+The resets can be asserted and released in any order and can overlap. At power
+up you assert all three. When ``rst_n`` is released while ``presetn`` is still
+asserted, the core waits with its readies low until the ``pclk`` side leaves
+reset and sends the configuration. From any start state, the resets bring all
+controlling flops to a known state. The macros keep arbitrary contents, which
+the tile sequence does not read before it writes them.
+
+Floorplan
+=========
+
+The outline is about 430 x 310 um (1.4:1). A horizontal spine about 60 um tall
+runs from the west edge to the east edge between the two rows of partitions and
+holds the top's logic and its eight macros. Each partition is about
+210 x 125 um, and the channel between west and east partitions is 10 um wide,
+for routing and repeaters only. There is no channel between a partition and the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 18 14
+
+   * - Instance
+     - Place
+     - Lower left (um)
+     - Size (um)
+     - Orientation
+   * - ``u_part2``
+     - SW
+     - (0, 0)
+     - 210 x 125
+     - R0
+   * - ``u_part3``
+     - SE
+     - (220, 0)
+     - 210 x 125
+     - MY
+   * - spine
+     -
+     - (0, 125)
+     - 430 x 60
+     -
+   * - ``u_part0``
+     - NW
+     - (0, 185)
+     - 210 x 125
+     - MX
+   * - ``u_part1``
+     - NE
+     - (220, 185)
+     - 210 x 125
+     - R180
+
+The partition has all of its pins on its north edge, in its own frame, and the
+orientations turn that edge toward the spine in all four places. In its own
+frame the 12 macros stand in one row along the south edge, away from the spine,
+in facing pairs that share a pin channel (the macros' pins are on one side, on
+M4). The crossbar sits above the macro row, the lanes above the crossbar, and
+ray setup, fill writing and the port logic along the north edge. The partition's
+clock pin is at the middle of its north edge.
+
+The top's pins follow the data flow. Rays and depth enter at the west end of the
+spine, where they are registered next to their pins, and results leave at its
+east end in the same way. Fill enters at the middle of the north edge and runs
+down on M7 over the inner corners of the north partitions to the spine centre,
+where it is registered and fanned out. APB, TAP and scan come up from the south
+edge the same way and are registered first in the spine, with repeaters in the
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 44
+
+   * - Edge
+     - Groups
+     - Pins
+     - Placement
+   * - W
+     - rays, depth
+     - 390
+     - Within the spine's 60 um, on M4 and M6
+   * - N
+     - fill
+     - 259
+     - Middle of the edge, on M7, about 33 um
+   * - E
+     - results
+     - 259
+     - Within the spine's 60 um, on M4 and M6
+   * - S
+     - APB, TAP, scan
+     - 513
+     - Middle of the edge, on M7, about 66 um
+   * - SW corner
+     - ``clk``, ``rst_n``
+     - 2
+     - South edge at its west end, on M7
+
+Partitions route on M1 to M6. The top routes signals up to M7 and crosses a
+partition only on M7, which runs vertically. M8 and M9 carry power only.
+
+Clock tree
+==========
+
+``clk`` enters at the SW corner. The top carries it on M7 up to the spine
+(about 125 um), along the spine on M6 to its centre (about 215 um), and from
+there as a balanced H to the four partition clock pins (about 110 um on each arm
+and about 30 um to the pin). The trunk is therefore about 480 um. Each
+partition is at the same distance from the centre, so the partition far from
+the entry corner costs no more insertion than the near one.
+
+The top's registers hang on the same H and are balanced to the partitions'
+insertion delay, taken from their timing views. The planned insertion at SS is
+about 250 ps in the top and at most 350 ps in a partition, against the 650 ps
+limit, and the skew is at most 120 ps over all registers of the block. Capture
+mode uses the same tree. Clock gates sit at the level of a lane, a ray table
+entry or a wide datapath register, not at single flops, so the gated and free
+branches stay few.
+
+The port budgets assume that the neighbouring units' clocks arrive with the same
+insertion delay as this block's port registers. That is why the neighbouring
+engines share the 650 ps limit.
+
+Power and IR drop
+=================
+
+VDD and VSS bumps lie on a 50 um grid over the whole block, alternating in a
+checkerboard, so each rail has about 24 bumps. Each bump is modelled as the M9
+straps under a 20 um pad. The top's grid runs on M7 to M9 and reaches the
+partitions' grid, which ends on M6 with the partitions' supply pins.
+
+The static IR drop limit is 3% per rail at 1.25 times the dense-march power. The
+drop is linear in current, so at the dense-march power itself the budget is
+3% / 1.25 = 2.4%. It is shared as 0.5% inside a partition and 1.9% in the top,
+because the drops of the two levels add. At 0.63 V these are 3.2 mV and
+12.0 mV.
+
+The dense-march power is taken at SS over the dense-march window of the
+workload run (between the ``dense_start_ns`` and ``dense_end_ns`` figures), so
+idle phases do not dilute it. The SRAMs' Liberty charges about 2.8 mW for each
+macro at full rate, so 1.2 mW is added to each 256x64 to reach the 4 mW that the
+statement of work gives, and each 256x32 stays above its 2 mW. The block draws
+an estimated 0.6 A, about 25 mA for each VDD bump, and the widths and pitches of
+the straps on M7 to M9 are derived from that current and the 12.0 mV share. The
+SRAM powers, the current and the drops rest on a typical-only SRAM model and an
+estimated activity, so they are estimates until the IR runs measure them.
+
+Test
+====
+
+Scan
+----
+
+Full scan uses muxed scan flops, stitched in placement order into chains of at
+most 400 flops whose lengths are within 5% of each other at each level. Each
+partition has 48 chains and the top 16, so the block has 208 scan inputs and
+outputs. A lockup latch (``vrc_lockup``) is placed wherever a chain crosses a
+partition boundary or a clock domain. The reset synchronizers and all ``tck``
+flops are left out of the chains. Shift on the ``clk`` pin does not move the
+``tck`` flops, and the TAP, as the test controller, is tested through its own
+port. Clock gates take ``scan_en`` on their test enable, so all gated clocks
+run in shift. During shift and capture you hold ``rst_n`` and ``presetn``
+high.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1, with a 4-bit instruction register and the
+instructions ``BYPASS``, ``IDCODE``, ``SCAN_MODE``, ``MBIST_RUN`` and
+``MBIST_STATUS`` (*Rosebay-VRC interface*, TAP). The block has no pads, so it
+has no boundary-scan register. ``SCAN_MODE`` drives ``test_mode`` and
+``MBIST_RUN`` drives ``bist_run``, both synchronized into ``clk``.
+
+Memory BIST
+-----------
+
+Each ``vrc_mbist`` engine runs March C- on all of its macros in parallel at
+``clk``: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+down (r0), with all-zero and all-one words. A read is compared one cycle later
+and a mismatch sets the macro's sticky fail bit. The engines start on the rising
+edge of the synchronized ``bist_run``, hold their macros while ``bist_run`` is
+high, and set done when finished. The port readies stay low while ``bist_run``
+is high. You run BIST with no traffic at the ports and apply ``rst_n`` before
+functional use.
+
+Sizes and margins
+=================
+
+Partition area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count x size
+     - Area (um2)
+   * - scan flops
+     - 12,000 x 0.36
+     - 4,320
+   * - other cells
+     - 53,000 x 0.08
+     - 4,240
+   * - 256x64 macros (16.72 x 42 um)
+     - 8 x 702.2
+     - 5,618
+   * - 256x32 macros (8.36 x 42 um)
+     - 4 x 351.1
+     - 1,404
+   * - total
+     -
+     - 15,582
+
+At 62% this needs 15,582 / 0.62 = 25,132 um2. The planned 210 x 125 um is
+26,250 um2, which the estimate fills to 59%. The size is corrected from the
+first synthesis, so that placement starts at 62%. The macro row is
+8 x 16.72 + 4 x 8.36 = 167 um long and 42 um tall, which leaves about 43 um of
+the 210 um for the six shared pin channels and the macro halos.
+
+Outline
+-------
+
+The width is two partitions and the channel, 2 x 210 + 10 = 430 um. The height
+is two partitions and the spine, 2 x 125 + 60 = 310 um, and 430 / 310 is 1.39.
+The spine's height is set by the 42 um tall macros that stand in it (eight of
+them, 67 um of its length) and by the east-west buses, not by the area of the
+top's 35,000 cells. The cells add up to 4 x 65,000 + 35,000 = 295,000.
+
+On the west edge, 390 pins share the spine's 60 um, a pitch of about 0.15 um,
+which fits with one pin on every third track of M4 (48 nm) and M6 (64 nm). The
+south edge's 513 pins take about 66 um at one pin on every second M7 track.
+
+Clock
+-----
+
+The insertion split is 250 ps in the top plus at most 350 ps in a partition,
+600 ps against the 650 ps limit, which leaves 50 ps. The trunk's 480 um sets the
+top's share.
+
+Port timing
+-----------
+
+At 0.952 ns less 30 ps of setup uncertainty, the ray ports leave 542 ps after
+their 380 ps budget and the depth and result ports 447 ps after their 475 ps,
+each for a path to a register next to its pins. The fill ports leave about
+490 ps after their 430 ps, for about 150 um from the north edge to the spine
+register on M7 with repeaters.
+
+IR drop
+-------
+
+3% at 1.25 times the dense-march power is 2.4% at that power, shared as 0.5% in
+a partition and 1.9% in the top (3.2 mV and 12.0 mV at 0.63 V). At about 25 mA a
+VDD bump, the top's grid must keep the drop from a bump to the partitions' M6
+pins within 12.0 mV. These figures are estimates (see Power and IR drop).
+
+Throughput
+----------
+
+Each lane samples at most one voxel a cycle, so the block peaks at
+4 x ``NUM_LANES`` samples a cycle, 16 at 4 lanes. The throughput tile has 1,024
+rays averaging 48 samples, 49,152 samples, which take 49,152 / 16 = 3,072 cycles
+at the peak rate. Each step takes an issue slot, so lookups (at least one for
+each ray, 64 cycles over the tile), skips and replays add to this, as do the
+ramp at the start (rays arrive one a cycle, so all lanes hold eight rays only
+after 128 cycles) and the tail, in which a lane with one ray left steps it only
+once in seven cycles. The goal is 4,000 cycles at 4 lanes, scaled by
+4 / ``NUM_LANES``, from the last fill beat accepted to the first result beat
+valid, so the product of tile cycles and lanes must be at most 16,000. The cycle
+count expected for the tile comes from the reference model's cycle estimate, and
+the workload run measures it.
+
+The top-level testbench's run ``+test=workload`` loads the throughput tile and
+then a dense-march tile in which every lane samples every cycle as far as bank
+conflicts allow. It prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Meaning
+   * - ``FIGURE lanes``
+     - ``NUM_LANES``, read from the ``ID`` register
+   * - ``FIGURE tile_cycles``
+     - Cycles of the throughput tile from its last fill beat accepted to its
+       first result beat valid
+   * - ``FIGURE tile_samples``
+     - ``TILE_SAMPLES`` of the throughput tile, at least 49,152, checked against
+       the reference model
+   * - ``FIGURE dense_start_ns``, ``FIGURE dense_end_ns``
+     - The dense-march window, over which power and IR drop are taken
+
+The partition is tested where it stands, by this testbench.
+
+Other figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - fill of a full tile
+     - 128 map beats at one every second cycle plus 510 brick beats, at least
+       766 cycles
+   * - depth of a tile
+     - 128 beats at one every second cycle, at least 256 cycles
+   * - results of a tile
+     - 256 beats, at least 256 cycles
+   * - BIST
+     - 10 operations an address x 256 addresses = 2,560 cycles plus start-up,
+       against the 50,000-cycle limit
+   * - partition scan chains
+     - 12,000 / 48 = 250 flops a chain, against 400
+   * - top scan chains
+     - 16 chains hold at most 6,400 flops, which the first synthesis checks
+   * - SLVT cells
+     - at most 28% at each level
+   * - timing
+     - setup uncertainty 30 ps, hold 8 ps, 5% OCV
+
+Timing through the macros rests on the typical-only SRAM model, so the slack of
+the S4 and S5 paths and of the tile buffer at SS and FF is an estimate.
