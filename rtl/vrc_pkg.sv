@@ -5,8 +5,8 @@ package vrc_pkg;
   localparam logic [23:0] T_INF = 24'hFFFFFF;
 
   // scan chains declared on the ports, stitched by the flow
-  localparam int SCAN_CHAINS_PART = 48;
-  localparam int SCAN_CHAINS_TOP = 16;
+  localparam int SCAN_CHAINS_PART = 56;
+  localparam int SCAN_CHAINS_TOP = 24;
   localparam int SCAN_CHAINS = 4 * SCAN_CHAINS_PART + SCAN_CHAINS_TOP;
 
   // hit message fields
