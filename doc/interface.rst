@@ -664,14 +664,25 @@ an RO register completes with ``pslverr`` high and has no effect.
 - A read of ``STATUS`` or of a ``TILE_*`` register takes a snapshot of the core
   value through a request/acknowledge handshake, so ``pready`` comes a few
   ``pclk`` cycles late.
+- A write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` waits until the core has
+  taken the new values, which takes a few ``pclk`` cycles.
 - While the core is in reset, as seen in ``pclk``, all transfers wait.
 - While ``presetn`` is low, ``pready`` is low and no transfer completes.
 
-A write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` completes at once and starts
-a configuration transfer that carries all three registers to the core. When a
-transfer is already in flight, a new one follows it with the registers' values
-at that time. The values of a write reach the core within 12 ``pclk`` cycles of
-its completion.
+A write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` starts a configuration
+transfer that carries all three registers to the core. The write completes only
+after the core has acknowledged that transfer, so the core holds the new values
+when you see ``pready``. When a transfer is already in flight, the write waits
+for it and then for a new one with the registers' values at that time. If the
+core is reset during the wait, the write completes after the reset, once the
+core has taken the configuration that is sent to it again.
+
+The core runs each tile with a working copy of the configuration. The working
+copy follows the transferred values between tiles and is held from a tile's
+first fill beat until the tile is resolved. A configuration write that completes
+before a tile's first fill beat is accepted applies to that tile. A write that
+completes 5 ``pclk`` cycles or more after that beat applies to the next tile.
+Between the two the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -1167,16 +1178,14 @@ follows.
    * - A ray offered before its tile's last fill beat
      - Not accepted. A partition starts a ray only after it has written the
        tile's last fill beat.
-   * - An APB write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` during a tile
-     - Applies to the next tile. The core takes its working copy from the
-       transferred values only between the previous tile's resolution and the
-       next tile's first fill beat. A tile uses the values that had reached
-       the core when its first fill beat was accepted, so a write that
-       completes at least 12 ``pclk`` cycles before that beat applies to the
-       tile.
+   * - An APB write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` and a tile
+     - A write that completes before the tile's first fill beat is accepted
+       applies to the tile. A write that completes 5 ``pclk`` cycles or more
+       after that beat applies to the next tile. Between the two the order is
+       free.
    * - Two configuration writes in a row
-     - Both complete at once. The transfer in flight finishes and another
-       follows, so the core ends with the last values written.
+     - Each write completes only after the core has taken its values, so the
+       core ends with the last values written.
    * - Lanes asking for one bank or map macro in one cycle
      - One rotating lane priority, shared by all twelve arbiters, decides. A
        lane is granted only with all the macros it needs. The others' steps are

@@ -586,9 +586,9 @@ APB reset
   it after the reset.
 - A configuration transfer or snapshot read in flight is abandoned, and the core
   side of the handshake returns to idle.
-- After release the ``pclk`` side sends the reset configuration to the core,
-  which takes it at the next tile boundary. The tile in progress goes on with
-  its working copy.
+- After release the ``pclk`` side sends the reset configuration to the core.
+  A tile whose fill has started goes on with its working copy, and the reset
+  values apply from the next tile.
 
 TAP reset
 ---------

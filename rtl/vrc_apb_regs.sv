@@ -96,6 +96,9 @@ module vrc_apb_regs #(
 
   logic        cfg_idle;
   logic        cfg_start;
+  logic        cfg_done;
+  logic        cfg_wait;
+  logic        cfg_carried;
   logic        cfg_take;
   logic [48:0] cfg_word;
 
@@ -203,7 +206,7 @@ module vrc_apb_regs #(
   assign access = sel_q & enable_q & !answered;
 
   // Accesses wait while the core is in reset
-  assign local_respond = access & !pready_q & core_ready & is_local;
+  assign local_respond = access & !pready_q & !cfg_wait & core_ready & is_local;
   assign do_write = local_respond & write_q & !decode_error;
 
   // Clear only through an enabled byte lane
@@ -228,7 +231,7 @@ module vrc_apb_regs #(
       end
       if (complete) begin
         pready_q <= 1'b0;
-      end else if (local_respond | (snap_mine & status_done)) begin
+      end else if ((local_respond & !cfg_write) | (snap_mine & status_done) | (cfg_carried & cfg_done)) begin
         pready_q <= 1'b1;
       end
       if (!core_ready | status_done) begin
@@ -331,6 +334,26 @@ module vrc_apb_regs #(
 
   assign cfg_start = core_ready & (cfg_dirty | !cfg_valid_seen);
 
+  // A configuration write completes once a transfer started after it has been acknowledged. A core
+  // reset aborts that transfer, and the write then waits for the resend that follows the reset.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      cfg_wait <= 1'b0;
+      cfg_carried <= 1'b0;
+    end else begin
+      if (cfg_write) begin
+        cfg_wait <= 1'b1;
+      end else if (cfg_carried & cfg_done) begin
+        cfg_wait <= 1'b0;
+      end
+      if (!core_ready | cfg_done) begin
+        cfg_carried <= 1'b0;
+      end else if (cfg_wait & cfg_start & cfg_idle) begin
+        cfg_carried <= 1'b1;
+      end
+    end
+  end
+
   vrc_cdc_handshake #(
     .FWD_WIDTH (49),
     .BWD_WIDTH (1)
@@ -341,7 +364,7 @@ module vrc_apb_regs #(
     .src_abort    (!core_ready),
     .src_fwd_data ({t_far, step_limit, density_hi, density_lo}),
     .src_idle     (cfg_idle),
-    .src_done     (),
+    .src_done     (cfg_done),
     .src_bwd_data (),
     .dst_clk      (clk),
     .dst_rst_n    (core_rst_n),

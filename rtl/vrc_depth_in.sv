@@ -23,7 +23,10 @@ module vrc_depth_in (
   localparam logic [23:0] T_INF = vrc_pkg::T_INF;
 
   logic         accept;
+  logic         accepted;
   logic [6:0]   port_beats;
+  logic         final_now;
+  logic         final_next;
   logic         port_final;
   logic         port_close;
   logic [192:0] packed_beat;
@@ -56,16 +59,24 @@ module vrc_depth_in (
   // Beat 127 closes the port even without depth_last
   assign port_close = depth_last | port_final;
 
+  // Count the beats one cycle late, so that depth_valid only selects the next port_final. The beats
+  // taken so far are port_beats plus accepted, and port_final is set once 127 have been taken.
+  assign final_now = accepted ? (port_beats == 7'd126) : (port_beats == 7'd127);
+  assign final_next = accepted ? (port_beats == 7'd125) : (port_beats == 7'd126);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted <= 1'b0;
       port_beats <= 7'd0;
       port_final <= 1'b0;
     end else if (port_reopen) begin
+      accepted <= 1'b0;
       port_beats <= 7'd0;
       port_final <= 1'b0;
-    end else if (accept) begin
-      port_beats <= port_beats + 7'd1;
-      port_final <= (port_beats == 7'd126);
+    end else begin
+      accepted <= accept;
+      port_beats <= port_beats + 7'(accepted);
+      port_final <= accept ? final_next : final_now;
     end
   end
 
@@ -159,7 +170,10 @@ module vrc_depth_in (
 
   assign depth_complete = (written_beats == 8'd128);
 
-  no_clear_while_writing: assert property (@(posedge clk) disable iff (!rst_n)
-    !(buffer_clear && beat_valid));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_clear_while_writing: assert (!(buffer_clear && beat_valid));
+    end
+  end
 
 endmodule

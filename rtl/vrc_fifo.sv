@@ -84,9 +84,13 @@ module vrc_fifo #(
   assign full = count == COUNT_W'(DEPTH);
 
   // Check flow control
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
-    else $error("vrc_fifo: push into a full FIFO, the sender overran its credits");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !valid))
-    else $error("vrc_fifo: pop from an empty FIFO");
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full))
+        else $error("vrc_fifo: push into a full FIFO, the sender overran its credits");
+      assert (!(pop && !valid))
+        else $error("vrc_fifo: pop from an empty FIFO");
+    end
+  end
 
 endmodule

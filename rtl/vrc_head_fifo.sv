@@ -82,7 +82,10 @@ module vrc_head_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && head_valid && !pop && (stored == COUNT_WIDTH'(STORE))));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_overflow: assert (!(push && head_valid && !pop && (stored == COUNT_WIDTH'(STORE))));
+    end
+  end
 
 endmodule

@@ -917,18 +917,26 @@ module vrc_lane
   end
 
   // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) !insert_valid || !(&occupied));
-  assert property (@(posedge clk) disable iff (!rst_n) ((issued | retired) & ~occupied) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (issued & retired) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !s6_valid || issued[s6_index]);
-  assert property (@(posedge clk) disable iff (!rst_n) inflight == count_entries(occupied));
-  assert property (@(posedge clk) disable iff (!rst_n) !hit_valid || ((output_onehot & retired) == output_onehot && output_onehot != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (output_onehot & (output_onehot - 1'b1)) == '0);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!insert_valid || !(&occupied));
+      assert (((issued | retired) & ~occupied) == '0);
+      assert ((issued & retired) == '0);
+      assert (!s6_valid || issued[s6_index]);
+      assert (inflight == count_entries(occupied));
+      assert (!hit_valid || ((output_onehot & retired) == output_onehot && output_onehot != '0));
+      assert ((output_onehot & (output_onehot - 1'b1)) == '0);
+    end
+  end
 
   // The boundary count of a following axis never leaves the level cell (j <= m).
   for (genvar other = 0; other < 2; other++) begin : g_level_cell
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(s6_valid & proceed & advance) || (((follow_voxel[other] ^ s6_other_voxel[other]) & ~{2'b0, s6_mask}) == '0));
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(s6_valid & proceed & advance)
+                || (((follow_voxel[other] ^ s6_other_voxel[other]) & ~{2'b0, s6_mask}) == '0));
+      end
+    end
   end
 
 endmodule

@@ -209,11 +209,18 @@ module vrc_merge (
   assign busy = s1_valid | s2_valid | s3_valid | s4_valid;
 
   for (genvar i = 0; i < 4; i++) begin : g_check
-    s1_block_exact: assert property (@(posedge clk) disable iff (!rst_n)
-      !head_valid[i] || (s1_block[i] == (s1_hit && (s1_entry[9:0] == head_data[i][9:0]))));
+    always @(posedge clk) begin
+      if (rst_n) begin
+        s1_block_exact: assert (!head_valid[i]
+                                || (s1_block[i] == (s1_hit && (s1_entry[9:0] == head_data[i][9:0]))));
+      end
+    end
   end
 
-  no_read_at_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_valid && write_valid && (read_macro == write_macro)));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_read_at_write: assert (!(read_valid && write_valid && (read_macro == write_macro)));
+    end
+  end
 
 endmodule

@@ -414,8 +414,12 @@ module vrc_part #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) bist_select == {MACROS{bist_active}} && bist_owns == bist_active)
-    else $error("vrc_part: the memory test select copies differ from the engine's active flag");
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (bist_select == {MACROS{bist_active}} && bist_owns == bist_active)
+        else $error("vrc_part: the memory test select copies differ from the engine's active flag");
+    end
+  end
 
   // Crossbar
   vrc_xbar #(
@@ -570,7 +574,11 @@ module vrc_part #(
   assign macro_write = (bank_ce & bank_we) != '0 || (map_ce & map_we) != '0;
   assign marching = setup_busy || lanes_busy || queue_busy;
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(macro_write && marching))
-    else $error("vrc_part: a bank or map macro was written while a ray was in setup, a lane or the hit queue; the next tile's fill must wait until every ray of the partition has retired");
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(macro_write && marching))
+        else $error("vrc_part: a bank or map macro was written while a ray was in setup, a lane or the hit queue; the next tile's fill must wait until every ray of the partition has retired");
+    end
+  end
 
 endmodule

@@ -154,7 +154,11 @@ module vrc_part_ports (
   end
 
   // Check the credit count
-  assert property (@(posedge clk) disable iff (!core_rst_n) hit_credits <= CREDIT_W'(vrc_pkg::HIT_CREDITS))
-    else $error("vrc_part_ports: more hit credits returned than hits sent");
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (hit_credits <= CREDIT_W'(vrc_pkg::HIT_CREDITS))
+        else $error("vrc_part_ports: more hit credits returned than hits sent");
+    end
+  end
 
 endmodule

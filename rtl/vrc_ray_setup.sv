@@ -160,9 +160,18 @@ module vrc_ray_setup
   assign insert_valid = multiply_move ? fewest : '0;
 
   // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) (insert_valid & (insert_valid - 1'b1)) == '0);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((insert_valid & (insert_valid - 1'b1)) == '0);
+    end
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_insert_check
-    assert property (@(posedge clk) disable iff (!rst_n) !insert_valid[lane] || !lane_inflight[lane][3]);
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!insert_valid[lane] || !lane_inflight[lane][3]);
+      end
+    end
   end
 
 endmodule

@@ -26,6 +26,8 @@ module vrc_skid_buffer #(
   logic             head_valid_next;
   logic             spare_valid_next;
   logic             closed_next;
+  logic             ready_idle;
+  logic             ready_taken;
   logic             ready_next;
 
   // The port is gated by the raw reset so that nothing is taken in the cycle the reset arrives.
@@ -48,7 +50,11 @@ module vrc_skid_buffer #(
 
   // Close after a last beat until the controller reopens the port
   assign closed_next = (closed & !reopen) | (in_accept & in_close);
-  assign ready_next = enable & !closed_next & !spare_valid_next;
+
+  // Ready for either outcome of the port, so that in_valid only selects between them
+  assign ready_idle = enable & !(closed & !reopen) & !(spare_valid & !head_load);
+  assign ready_taken = enable & !(closed & !reopen) & !in_close & head_load & !spare_valid;
+  assign ready_next = in_accept ? ready_taken : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

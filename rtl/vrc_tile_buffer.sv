@@ -153,16 +153,21 @@ module vrc_tile_buffer (
   end
 
   // No macro is read and written in one cycle, and no two readers meet
-  no_depth_during_read: assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-    !(read_valid && (|depth_request)));
+  always @(posedge clk) begin
+    if (rst_n && !bist_active) begin
+      no_depth_during_read: assert (!(read_valid && (|depth_request)));
+    end
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_check
-    no_read_write: assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-      !((read_valid || merge_read_here[m]) && (merge_write_here[m] || depth_grant[m])));
-    no_two_reads: assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-      !(read_valid && merge_read_here[m]));
-    no_two_writes: assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-      !(merge_write_here[m] && depth_grant[m]));
+    always @(posedge clk) begin
+      if (rst_n && !bist_active) begin
+        no_read_write: assert (!((read_valid || merge_read_here[m])
+                                 && (merge_write_here[m] || depth_grant[m])));
+        no_two_reads: assert (!(read_valid && merge_read_here[m]));
+        no_two_writes: assert (!(merge_write_here[m] && depth_grant[m]));
+      end
+    end
   end
 
 endmodule

@@ -60,18 +60,24 @@ module vrc_tile_ctrl (
   logic [2:0]  settle_count;
   logic [15:0] in_flight;
   logic        start_tile;
+  logic        cfg_frozen;
   logic        tile_resolved;
   logic        buffer_behind;
   logic        reading;
   logic [1:0]  tiles_open;
+  logic [1:0]  tiles_open_up;
+  logic [1:0]  tiles_open_down;
   logic [2:0]  fill_error;
   logic [2:0]  fill_error_seen;
 
+  logic        tile_low_full;
+  logic        fill_last_seen;
   logic        fill_parity;
   logic        result_parity;
   logic [1:0]  timing;
   logic [31:0] cycle_count [2];
-  logic [1:0]  low_full;
+  logic [6:0]  ones_below [2];
+  logic [6:0]  ones_next [2];
 
   logic [3:0][8:0] message_samples;
   logic [3:0][7:0] message_skips;
@@ -143,9 +149,20 @@ module vrc_tile_ctrl (
 
   assign dispatch_enable = (phase == MARCH);
 
-  // Working configuration is taken only between tiles
+  // Hold the configuration from a tile's first fill beat until the tile resolves, and follow the
+  // transferred values between tiles
   always_ff @(posedge clk) begin
-    if (start_tile) begin
+    if (!rst_n) begin
+      cfg_frozen <= 1'b0;
+    end else if (tile_resolved) begin
+      cfg_frozen <= 1'b0;
+    end else if (fill_first_accept) begin
+      cfg_frozen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_frozen) begin
       work_density_lo <= cfg_density_lo;
       work_density_hi <= cfg_density_hi;
       work_step_limit <= cfg_step_limit;
@@ -187,15 +204,23 @@ module vrc_tile_ctrl (
     end
   end
 
-  // Tiles started and finished
+  // Tiles started and finished; the fill port only selects the next count
+  assign tiles_open_up = tiles_open + 2'd1 - 2'(tile_done);
+  assign tiles_open_down = tiles_open - 2'(tile_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tiles_open <= 2'd0;
       tile_count <= 16'd0;
+      tile_low_full <= 1'b0;
       event_tile_done <= 1'b0;
     end else begin
-      tiles_open <= tiles_open + 2'(fill_first_accept) - 2'(tile_done);
-      tile_count <= tile_count + 16'(tile_done);
+      tiles_open <= fill_first_accept ? tiles_open_up : tiles_open_down;
+      tile_count[7:0] <= tile_count[7:0] + 8'(tile_done);
+      tile_low_full <= tile_done ? (tile_count[7:0] == 8'hFE) : (tile_count[7:0] == 8'hFF);
+      if (tile_done & tile_low_full) begin
+        tile_count[15:8] <= tile_count[15:8] + 8'd1;
+      end
       event_tile_done <= tile_done;
     end
   end
@@ -220,22 +245,25 @@ module vrc_tile_ctrl (
     end
   end
 
-  // Cycles from the last fill beat to the first result beat; two tiles can overlap
+  // Cycles from the last fill beat to the first result beat; two tiles can overlap. The fill event is
+  // registered to keep the fill port off the counters, and the count then starts at 2, not 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fill_last_seen <= 1'b0;
       fill_parity <= 1'b0;
       result_parity <= 1'b0;
       timing <= 2'b00;
       tile_cycles <= 32'd0;
     end else begin
+      fill_last_seen <= fill_last_accept;
       for (int p = 0; p < 2; p++) begin
-        if (fill_last_accept & (fill_parity == 1'(p))) begin
+        if (fill_last_seen & (fill_parity == 1'(p))) begin
           timing[p] <= 1'b1;
         end else if (first_beat_valid & (result_parity == 1'(p))) begin
           timing[p] <= 1'b0;
         end
       end
-      if (fill_last_accept) begin
+      if (fill_last_seen) begin
         fill_parity <= !fill_parity;
       end
       if (first_beat_valid) begin
@@ -245,18 +273,28 @@ module vrc_tile_ctrl (
     end
   end
 
-  // Count in two halves; the upper half steps on the increment after the lower half reads all ones
+  // Count in nibbles. Nibble k steps when nibbles 0 to k-1 read all ones, which ones_below holds
+  // in a register, so no carry runs further than four bits.
+  for (genvar p = 0; p < 2; p++) begin : g_ones
+    assign ones_next[p][0] = (cycle_count[p][3:0] == 4'hE);
+    for (genvar k = 1; k < 7; k++) begin : g_nibble
+      assign ones_next[p][k] = (cycle_count[p][3:0] == 4'hE) & (&cycle_count[p][4*k+3:4]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (fill_last_accept & (fill_parity == 1'(p))) begin
-        cycle_count[p] <= 32'd1;
-        low_full[p] <= 1'b0;
+      if (fill_last_seen & (fill_parity == 1'(p))) begin
+        cycle_count[p] <= 32'd2;
+        ones_below[p] <= 7'd0;
       end else if (timing[p]) begin
-        cycle_count[p][15:0] <= cycle_count[p][15:0] + 16'd1;
-        low_full[p] <= (cycle_count[p][15:0] == 16'hFFFE);
-        if (low_full[p]) begin
-          cycle_count[p][31:16] <= cycle_count[p][31:16] + 16'd1;
+        cycle_count[p][3:0] <= cycle_count[p][3:0] + 4'd1;
+        for (int k = 1; k < 8; k++) begin
+          if (ones_below[p][k - 1]) begin
+            cycle_count[p][4*k +: 4] <= cycle_count[p][4*k +: 4] + 4'd1;
+          end
         end
+        ones_below[p] <= ones_next[p];
       end
     end
   end
@@ -319,9 +357,11 @@ module vrc_tile_ctrl (
     end
   end
 
-  no_read_with_merge_busy: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_start && merge_busy));
-  no_resolve_behind: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tile_resolved && buffer_behind));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_read_with_merge_busy: assert (!(read_start && merge_busy));
+      no_resolve_behind: assert (!(tile_resolved && buffer_behind));
+    end
+  end
 
 endmodule

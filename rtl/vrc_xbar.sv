@@ -51,7 +51,7 @@ module vrc_xbar #(
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      active[lane] = (req_bank_valid[lane] | req_map_valid[lane]) & !ext_en;
+      active[lane] = req_bank_valid[lane] | req_map_valid[lane];
       for (int other = 0; other < NUM_LANES; other++) begin
         conflict[lane][other] = (req_bank_valid[lane] & req_bank_valid[other] & (req_bank[lane] == req_bank[other]))
                               | (req_map_valid[lane] & req_map_valid[other] & (req_map[lane] == req_map[other]));
@@ -62,6 +62,7 @@ module vrc_xbar #(
   // Grant in priority order a lane whose every resource is still free, for each first lane
   logic [NUM_LANES-1:0] order_grant [NUM_LANES];
   logic [NUM_LANES-1:0] granted;
+  logic [NUM_LANES-1:0] winners;
 
   always_comb begin
     for (int first = 0; first < NUM_LANES; first++) begin
@@ -78,11 +79,15 @@ module vrc_xbar #(
   end
 
   always_comb begin
-    granted = '0;
+    winners = '0;
     for (int first = 0; first < NUM_LANES; first++) begin
-      granted = granted | (first_lane[first] ? order_grant[first] : '0);
+      winners = winners | (first_lane[first] ? order_grant[first] : '0);
     end
   end
+
+  // The fill writer and the memory test own every macro while ext_en is high. It only squashes the
+  // grants and steers the pin muxes, so its flop stays off the arbitration path.
+  assign granted = ext_en ? '0 : winners;
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -97,10 +102,10 @@ module vrc_xbar #(
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       for (int bank = 0; bank < 8; bank++) begin
-        lane_bank_select[lane][bank] = granted[lane] & req_bank_valid[lane] & (req_bank[lane] == 3'(bank));
+        lane_bank_select[lane][bank] = winners[lane] & req_bank_valid[lane] & (req_bank[lane] == 3'(bank));
       end
       for (int macro = 0; macro < 4; macro++) begin
-        lane_map_select[lane][macro] = granted[lane] & req_map_valid[lane] & (req_map[lane] == 2'(macro));
+        lane_map_select[lane][macro] = winners[lane] & req_map_valid[lane] & (req_map[lane] == 2'(macro));
       end
     end
   end
@@ -147,7 +152,7 @@ module vrc_xbar #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (!rst_n) begin
+      if (!rst_n || ext_en) begin
         return_bank[lane] <= '0;
         return_map[lane] <= '0;
       end else begin
@@ -177,7 +182,11 @@ module vrc_xbar #(
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_user
       assign users[lane] = lane_bank_select[lane][bank];
     end
-    assert property (@(posedge clk) disable iff (!rst_n) (users & (users - 1'b1)) == '0);
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert ((users & (users - 1'b1)) == '0);
+      end
+    end
   end
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_map_check
@@ -185,11 +194,19 @@ module vrc_xbar #(
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_user
       assign users[lane] = lane_map_select[lane][macro];
     end
-    assert property (@(posedge clk) disable iff (!rst_n) (users & (users - 1'b1)) == '0);
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert ((users & (users - 1'b1)) == '0);
+      end
+    end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !ext_en || (granted == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (granted & ~active) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) first_lane != '0 && (first_lane & (first_lane - 1'b1)) == '0);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!ext_en || (active == '0));
+      assert ((winners & ~active) == '0);
+      assert (first_lane != '0 && (first_lane & (first_lane - 1'b1)) == '0);
+    end
+  end
 
 endmodule
