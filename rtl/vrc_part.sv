@@ -1,6 +1,6 @@
 // Rosebay-VRC partition
 module vrc_part #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = vrc_pkg::NUM_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

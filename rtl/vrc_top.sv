@@ -1,7 +1,5 @@
 // Rosebay-VRC block top
-module vrc_top #(
-  parameter int NUM_LANES = 4
-) (
+module vrc_top (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            ray_valid,
@@ -206,7 +204,7 @@ module vrc_top #(
 
   // Registers
   vrc_apb_regs #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES (vrc_pkg::NUM_LANES)
   ) u_apb_regs (
     .pclk             (apb_clk),
     .apb_rst_n        (apb_rst_n),
@@ -470,9 +468,7 @@ module vrc_top #(
   end
 
   // Partitions: NW, NE, SW, SE
-  vrc_part #(
-    .NUM_LANES (NUM_LANES)
-  ) u_part0 (
+  vrc_part u_part0 (
     .clk            (clk),
     .rst_n          (part_rst_n[0]),
     .ray_valid      (part_ray_valid[0]),
@@ -500,9 +496,7 @@ module vrc_top #(
     .scan_out       (part_scan_out[0])
   );
 
-  vrc_part #(
-    .NUM_LANES (NUM_LANES)
-  ) u_part1 (
+  vrc_part u_part1 (
     .clk            (clk),
     .rst_n          (part_rst_n[1]),
     .ray_valid      (part_ray_valid[1]),
@@ -530,9 +524,7 @@ module vrc_top #(
     .scan_out       (part_scan_out[1])
   );
 
-  vrc_part #(
-    .NUM_LANES (NUM_LANES)
-  ) u_part2 (
+  vrc_part u_part2 (
     .clk            (clk),
     .rst_n          (part_rst_n[2]),
     .ray_valid      (part_ray_valid[2]),
@@ -560,9 +552,7 @@ module vrc_top #(
     .scan_out       (part_scan_out[2])
   );
 
-  vrc_part #(
-    .NUM_LANES (NUM_LANES)
-  ) u_part3 (
+  vrc_part u_part3 (
     .clk            (clk),
     .rst_n          (part_rst_n[3]),
     .ray_valid      (part_ray_valid[3]),
