@@ -1,0 +1,174 @@
+# Rosebay-VRC build
+
+THREADS ?= 8
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+
+LEVELS := vrc_part vrc_top
+MODES := func shift capture mbist
+PART_VIEWS := $(addprefix build/vrc_part/views/,vrc_part.lef vrc_part_SS.lib vrc_part_TT.lib vrc_part_FF.lib)
+
+.PHONY: all synth floorplan place flow views bench model early check signoff ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# Design lists, read from the design files
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join($(2)))')
+RTL_vrc_part := $(call design_list,vrc_part,d["files"])
+RTL_vrc_top := $(call design_list,vrc_top,d["files"])
+BENCH_FILES := $(call design_list,vrc_top,d["bench"]["files"])
+BENCH_TOP := $(call design_list,vrc_top,[d["bench"]["top"]])
+BENCH_RUNS := $(call design_list,vrc_top,[run.replace(" ", ",") for run in d["bench"]["plusargs"]])
+BENCH_PERIOD := $(call design_list,vrc_top,[str(d["clocks"][0]["period_ns"])])
+
+# Constraints of each level, the main mode first
+SDC_vrc_part := $(MODES:%=constraints/vrc_part_%.sdc)
+SDC_vrc_top := $(MODES:%=constraints/vrc_top_%.sdc)
+
+# Synthesis settings. The top is built against capture, the mode in which the APB logic
+# also runs on the core clock; the partitions are black boxes there.
+SYNTH_SDC_vrc_part := constraints/vrc_part_func.sdc
+SYNTH_SDC_vrc_top := constraints/vrc_top_capture.sdc
+BLACKBOXES_vrc_part :=
+BLACKBOXES_vrc_top := vrc_part
+RESETS_vrc_part := rst_n
+RESETS_vrc_top := rst_n presetn trst_n
+
+# Write a digest of the inputs, and replace the old one only if it differs. A stage that
+# depends on a digest is redone when the content of its inputs changes, whatever their dates.
+define digest
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(sort $(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage and show the end of its log if it fails
+define logged
+	@echo "$(1)"
+	@$(2) > $(3) 2>&1 || { tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit 1; }
+endef
+
+# Synthesis
+define synth_rule
+build/$(1)/synth.sha256: FORCE
+	$$(call digest,$$(RTL_$(1)) $$(wildcard constraints/$(1)_*.sdc) designs/$(1).json $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_SDC_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.sha256
+	$$(call logged,$(1): synthesis,env LEVEL=$(1) OUT=build/$(1) THREADS=$$(THREADS) RTL_FILES="$$(RTL_$(1))" SYNTH_SDC=$$(SYNTH_SDC_$(1)) BLACKBOXES="$$(BLACKBOXES_$(1))" RESETS="$$(RESETS_$(1))" BLOCK_LIBS= $$(SYNTH) $$(SYNTH_FLAGS) $$(SYNTH_SCRIPT),build/$(1)/synth.log)
+	@grep '^threshold' build/$(1)/synth.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+synth: $(LEVELS:%=build/%/synth.v)
+
+# Layout stages: each script in flow/LEVEL that saves a stage. A stage continues from the
+# stage that its load_stage names, or from the netlist, and writes build/LEVEL/STAGE.odb with a
+# DEF beside it. The top's stages also read the partition's views.
+stages = $(basename $(notdir $(shell grep -l '^[[:space:]]*save_stage' flow/$(1)/*.tcl 2>/dev/null)))
+previous_stage = $(shell sed -n 's/^[[:space:]]*load_stage[[:space:]]\{1,\}\([A-Za-z0-9_]*\).*/\1/p' flow/$(1)/$(2).tcl | head -n 1)
+STAGES_vrc_part := $(call stages,vrc_part)
+STAGES_vrc_top := $(call stages,vrc_top)
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval PREVIOUS_$(level)_$(stage) := $(call previous_stage,$(level),$(stage)))))
+last_stage = $(firstword $(filter-out $(foreach stage,$(STAGES_$(1)),$(PREVIOUS_$(1)_$(stage))),$(STAGES_$(1))))
+stage_input = $(if $(PREVIOUS_$(1)_$(2)),build/$(1)/$(PREVIOUS_$(1)_$(2)).odb,build/$(1)/synth.v)
+stage_inputs = $(filter-out $(addprefix flow/$(1)/,$(addsuffix .tcl,$(filter-out $(2),$(STAGES_$(1)) views))),$(wildcard flow/common/* flow/$(1)/*)) $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc) tools/tools.mk
+
+define stage_rule
+build/$(1)/$(2).sha256: $(3) $(if $(filter vrc_top,$(1)),$(PART_VIEWS)) FORCE
+	$$(call digest,$(3) $(if $(filter vrc_top,$(1)),$(PART_VIEWS)) $$(call stage_inputs,$(1),$(2)),$(2))
+
+build/$(1)/$(2).odb build/$(1)/$(2).def &: build/$(1)/$(2).sha256
+	$$(call logged,$(1): $(2),env LEVEL=$(1) OUT=build/$(1) NETLIST=build/$(1)/synth.v SDC_FILES="$$(SDC_$(1))" THREADS=$$(THREADS) $$(PNR) $$(PNR_FLAGS) flow/$(1)/$(2).tcl,build/$(1)/$(2).log)
+	@test -s build/$(1)/$(2).odb -a -s build/$(1)/$(2).def || { echo "$(1): $(2) wrote no database or DEF"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call stage_rule,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
+
+floorplan: $(LEVELS:%=build/%/floorplan.odb)
+place: $(LEVELS:%=build/%/place.odb)
+
+# The flow as far as each level's scripts go
+flow: $(foreach level,$(LEVELS),build/$(level)/$(or $(call last_stage,$(level)),floorplan).odb)
+
+# Partition views for the top, from the partition's last stage, one corner a session. They are
+# timed with scan_en and test_mode free, so that they keep the scan arcs for the top's shift mode.
+VIEW_STAGE := $(call last_stage,vrc_part)
+build/vrc_part/views.sha256: build/vrc_part/$(VIEW_STAGE).odb FORCE
+	$(call digest,build/vrc_part/$(VIEW_STAGE).odb constraints/vrc_part_views.sdc $(call stage_inputs,vrc_part,views),$(VIEW_STAGE))
+
+$(PART_VIEWS) &: build/vrc_part/views.sha256
+	@for corner in SS TT FF; do \
+	  echo "vrc_part: $$corner view"; \
+	  log=build/vrc_part/views_$$corner.log; \
+	  env LEVEL=vrc_part OUT=build/vrc_part CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=1 \
+	    SDC_FILES=constraints/vrc_part_views.sdc THREADS=$(THREADS) \
+	    $(PNR) $(PNR_FLAGS) flow/vrc_part/views.tcl > $$log 2>&1 || \
+	    { tail -n 40 $$log; echo "vrc_part: $$corner view failed, see $$log"; exit 1; }; \
+	done
+	@test -s build/vrc_part/views/vrc_part.lef || { echo "vrc_part: the views hold no LEF"; exit 1; }
+
+views: $(PART_VIEWS)
+
+# Testbench runs in Verilator, as sign-off runs them
+build/bench/bench.sha256: FORCE
+	$(call digest,$(RTL_vrc_top) $(BENCH_FILES) $(wildcard models/*.sv),$(BENCH_TOP))
+
+build/bench/$(BENCH_TOP): build/bench/bench.sha256
+	$(call logged,bench: build,$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(BENCH_TOP) -Mdir build/bench/obj -o ../$(BENCH_TOP) $(RTL_vrc_top) $(wildcard models/*.sv) $(BENCH_FILES),build/bench/build.log)
+
+bench: build/bench/$(BENCH_TOP)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=build/bench/$$(echo $$run | tr -c 'a-zA-Z0-9=_\n' '_').log; \
+	  build/bench/$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v -E '^- |^FIGURE |^[[:space:]]*$$' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    echo "bench $$args: pass"; else echo "bench $$args: FAIL, see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+# Reference model
+model:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) -m pytest -q model
+
+# Constraints and taps on each placed level. PLACED= uses the placed designs as they stand.
+PLACED ?= place
+early: $(PLACED)
+	@failed=0; for level in $(LEVELS); do \
+	  echo "$$level: early sign-off"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/place.def -j $(THREADS) \
+	    --out build/signoff/$$level.early || failed=1; \
+	done; exit $$failed
+
+# Floorplan and scan targets on the placed design
+check: $(PLACED)
+	$(PYTHON) -m pytest -q tests/test_check_targets.py
+	$(PYTHON) scripts/check_targets.py
+
+# Whole sign-off runs, the partition first
+signoff: $(LEVELS:%=build/%/final.def) $(PART_VIEWS)
+	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) --out build/signoff/vrc_part
+	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
+
+# Continuous integration: every step runs, and the last line counts them
+CI_CHECKS ?= lock,design,bench
+ci:
+	@passed=0; failed=0; \
+	step() { label=$$1; shift; echo "== $$label"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "== $$label: pass"; \
+	  else failed=$$((failed + 1)); echo "== $$label: FAIL"; fi; }; \
+	step "partition design and bench" $(SIGNOFF) run signoff/vrc_part.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_vrc_part; \
+	step "top design and bench" $(SIGNOFF) run signoff/vrc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_vrc_top; \
+	step "reference model" $(MAKE) --no-print-directory model; \
+	step "flow" $(MAKE) --no-print-directory flow; \
+	step "early sign-off" $(MAKE) --no-print-directory early PLACED=; \
+	step "floorplan and scan targets" $(MAKE) --no-print-directory check PLACED=; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(LEVELS:%=build/%) build/bench
+
+FORCE:

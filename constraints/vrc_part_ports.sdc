@@ -1,0 +1,69 @@
+# Partition boundary
+
+# Drive and load every port
+# Timing views are written with VIEW_SDC=1, because a view would count the driver into every arc.
+if {![info exists ::env(VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs further, because their Liberty has a typical corner only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Count port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every pin is registered on both sides of the boundary. A path across it holds the top's
+# clock-to-output or setup, its channel wire (at most 150 um) and the skew between the two
+# trees. Giving the top 300 ps of that leaves 952 - 300 - 30 = 622 ps for the partition's own
+# port register and its wire to the north edge, and holds the top's side to about 150 ps of
+# cells and wire with 150 ps left for skew. The same figure serves every mode.
+set port_delay 300
+
+# Clock-side controls
+set_input_delay {*}$core -max $port_delay [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode}]
+
+# Rays
+set_input_delay {*}$core -max $port_delay [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data[*]}]
+set_output_delay {*}$core -max $port_delay [get_ports ray_credit]
+set_output_delay {*}$core -min 0 [get_ports ray_credit]
+
+# Fill
+set_input_delay {*}$core -max $port_delay [get_ports {fill_valid fill_last fill_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_last fill_data[*]}]
+set_output_delay {*}$core -max $port_delay [get_ports fill_credit]
+set_output_delay {*}$core -min 0 [get_ports fill_credit]
+
+# Hits
+set_input_delay {*}$core -max $port_delay [get_ports hit_credit]
+set_input_delay {*}$core -min 0 [get_ports hit_credit]
+set_output_delay {*}$core -max $port_delay [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {hit_valid hit_data[*]}]
+
+# Configuration and status
+set_input_delay {*}$core -max $port_delay [get_ports {cfg_density_lo[*] cfg_density_hi[*] cfg_step_limit[*] cfg_t_far[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cfg_density_lo[*] cfg_density_hi[*] cfg_step_limit[*] cfg_t_far[*]}]
+set_output_delay {*}$core -max $port_delay [get_ports {part_busy part_error[*]}]
+set_output_delay {*}$core -min 0 [get_ports {part_busy part_error[*]}]
+
+# Memory test
+set_input_delay {*}$core -max $port_delay [get_ports bist_run]
+set_input_delay {*}$core -min 0 [get_ports bist_run]
+set_output_delay {*}$core -max $port_delay [get_ports {bist_done bist_fail[*]}]
+set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail[*]}]
+
+# Scan chains
+set_input_delay {*}$core -max $port_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $port_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,27 @@
+# Block top, at-speed capture
+
+set clk_period 952
+source constraints/vrc_top_clocks.sdc
+
+# Hold the scan muxes on the functional paths between the two capture pulses
+set_case_analysis 0 [get_ports scan_en]
+
+# Clock the APB registers from clk, as the scan instruction holds test_mode high
+set_case_analysis 1 [get_pins {u_pclk_mux.u_inv/A u_pclk_mux.u_ao22/B2}]
+
+source constraints/vrc_top_ports.sdc
+
+# APB ports
+# The APB registers run on clk here, so only the APB ports, timed on pclk, still cross.
+# The tester holds them for a whole pclk cycle, so bound them to one pclk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Scan ports
+# The tester drives scan_in and reads scan_out only while shifting, so outside shift mode
+# these ports carry no timed data. The partitions' views keep their scan arcs for shift mode,
+# so cut the ports here rather than through case analysis.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
