@@ -332,7 +332,9 @@ def chain_kind(macro, pin, macros):
         return "flop", "QN" if "QN" in pins else "Q"
     if re.match(r"(DLL|DHL)", macro) and pin == "D":
         return "latch", "Q"
-    if re.match(r"(BUF|INV|HB)", macro) and pin == "A":
+    inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+    outputs = [name for name, direction in pins.items() if direction == "OUTPUT"]
+    if inputs == ["A"] and outputs == ["Y"] and pin == "A":
         return "buffer", "Y"
     if macro == "vrc_part" and pin.startswith("scan_in["):
         return "block", None
