@@ -5,10 +5,10 @@ package vrc_pkg;
   localparam logic [23:0] T_INF = 24'hFFFFFF;
 
   // march lanes in each partition, set from the first synthesis
-  localparam int NUM_LANES = 4;
+  localparam int NUM_LANES = 3;
 
   // scan chains declared on the ports, stitched by the flow
-  localparam int SCAN_CHAINS_PART = 56;
+  localparam int SCAN_CHAINS_PART = 48;
   localparam int SCAN_CHAINS_TOP = 22;
   localparam int SCAN_CHAINS = 4 * SCAN_CHAINS_PART + SCAN_CHAINS_TOP;
 
