@@ -34,12 +34,14 @@ module vrc_occupancy (
   end
 
   // Place the row at its 8-cell y and z
+  // Decode the row onto constant slices rather than writing a slice at a variable offset. Yosys turns
+  // the variable slice into a select at a negative offset, which Verilator reads as zero.
   always_comb begin
-    set8 = '0;
-    set16 = '0;
-    if (row_valid) begin
-      set8[{row_z8, row_y8, 3'b000} +: 8] = pair_occupied;
-      set16[{row_z8[2:1], row_y8[2:1], 2'b00} +: 4] = quad_occupied;
+    for (int row = 0; row < 64; row++) begin
+      set8[8 * row +: 8] = row_valid && {row_z8, row_y8} == 6'(row) ? pair_occupied : '0;
+    end
+    for (int row16 = 0; row16 < 16; row16++) begin
+      set16[4 * row16 +: 4] = row_valid && {row_z8[2:1], row_y8[2:1]} == 4'(row16) ? quad_occupied : '0;
     end
   end
 
