@@ -7,6 +7,14 @@ synth = "build/vrc_part/synth.v"
 def = "build/vrc_part/final.def"
 gds = "build/vrc_part/final.gds"
 
+# Scan ports outside shift mode keep the shift budget, as at the top. This entry comes first
+# because the first entry that matches a port binds.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Port budgets. Every pin is registered on both sides, and the top spends at most 300 ps
 # outside, as the constraints derive.
 [[timing.port]]
