@@ -21,10 +21,10 @@ cell counts, as the statement of work allows after trial synthesis.
      - 26,446
      - 322,738
    * - 3
-     - 59,235
+     - 58,633
      - 16,718
-     - 26,446
-     - 263,386
+     - 26,092
+     - 260,624
 
 Against the estimate of 65,000 cells a partition and 295,000 in all, three
 lanes are 9% and 11% under, and four lanes 14% and 9% over. Three lanes come
