@@ -43,7 +43,7 @@ A state stays planned until the run named beside it has passed.
      - ``+test=workload`` ``tile_cycles`` against the model's estimate, and
        ``+test=stream`` with the longest ray dispatched last, its cycle count
        recorded
-     - planned
+     - passed (bench, commit a2b2650)
    * - R3
      - At 62%, a 199 x 118 um partition less 7,022 um2 of macros left
        0.116 um2 a cell for 65,000 cells, 12,000 of them scan flops of
@@ -64,7 +64,7 @@ A state stays planned until the run named beside it has passed.
      - ``+test=stream``, back-to-back tiles with fill always valid, against
        the model, and an assertion that no bank or map macro is written while
        its partition is busy
-     - planned
+     - passed (bench, commit a2b2650)
    * - R5
      - ``rst_n`` fell mid-cycle with ``ray_valid`` and ``ray_ready`` high. The
        ready flop stayed high to the next edge, the sender counted the ray as
@@ -74,7 +74,7 @@ A state stays planned until the run named beside it has passed.
        its domain.
      - ``+test=reset``, each reset at random phases with valid and ready
        high, sender and receiver counts compared
-     - planned
+     - passed (bench, commit a2b2650)
    * - R6
      - A saturated Q7.13 inverse made a (0, 0, 1) ray from x = 10.75 cross into
        column 11 at t = 32, and an origin clipped onto x = 64.0 with a negative
@@ -85,7 +85,7 @@ A state stays planned until the run named beside it has passed.
        negative direction on an integer coordinate
      - ``+test=directed``, rays along each axis and near it, on faces and
        edges, against the model
-     - planned
+     - passed (bench, commit a2b2650)
    * - R7
      - The last hit, for pixel 2, was counted on arrival. The result read
        fetched pixel 2's stale words one cycle later, and ``u_depth2`` saw a
@@ -96,7 +96,7 @@ A state stays planned until the run named beside it has passed.
      - ``+test=directed``, pixel 2's ray retiring last and nearer than the
        opaque depth, and an assertion that no tile-buffer macro is read and
        written in one cycle
-     - planned
+     - passed (bench, commit a2b2650)
    * - R8
      - With VDD and VSS bumps alternating on a 50 um grid, about 24 VDD bumps
        carry the block, 10.5 mA each for the SRAMs alone, and the top's drop
@@ -115,7 +115,7 @@ A state stays planned until the run named beside it has passed.
      - Opaque depth is the ray parameter from the ray word's origin, which the
        upstream units deliver.
      - ``+test=workload`` and ``+test=directed`` against the model
-     - planned
+     - passed (bench, commit a2b2650)
    * - M2
      - An axis-aligned frontal view sent each partition's rays to four banks
        and two map macros.
@@ -123,7 +123,7 @@ A state stays planned until the run named beside it has passed.
      - The map macro is hashed by brick coordinates. The bank hash was later
        changed to the folded slot index (C5).
      - ``+test=stream``, ``TILE_REPLAYS`` of an axis-aligned frontal view
-     - planned
+     - passed (bench, commit a2b2650)
    * - M3
      - A tile of fewer than 128 bricks waited for all of its depth before its
        rays could start.
@@ -131,7 +131,7 @@ A state stays planned until the run named beside it has passed.
      - Rays start after the fill alone, and the merge holds a hit whose pixel
        has no depth yet.
      - ``+test=order``, depth delayed past the march
-     - planned
+     - passed (bench, commit a2b2650)
    * - M4
      - The ray word carries no direction vector, so a level change had no way
        to find the finer boundaries.
@@ -139,7 +139,7 @@ A state stays planned until the run named beside it has passed.
      - Boundaries at another level are formed from ``tM`` by multiples of
        ``tD``.
      - ``+test=workload`` and ``+test=directed`` against the model
-     - planned
+     - passed (bench, commit a2b2650)
    * - M5
      - With eight rays in a lane, each steps every eighth cycle, not within
        seven.
@@ -148,7 +148,7 @@ A state stays planned until the run named beside it has passed.
        latency, which a lone ray meets.
      - lane assertion that an entry issues again no earlier than 7 cycles
        after its last step
-     - planned
+     - passed (bench, commit a2b2650)
    * - M6
      - Power averaged over a whole run is diluted by the fill and result
        phases.
@@ -163,7 +163,7 @@ A state stays planned until the run named beside it has passed.
      - Throughput is counted over the march, from the last fill beat to the
        first result beat.
      - ``+test=workload`` ``tile_cycles``
-     - planned
+     - passed (bench, commit a2b2650)
    * - M8
      - M7 runs vertically only, so the clock could not run along the spine on
        it.
@@ -206,14 +206,14 @@ A state stays planned until the run named beside it has passed.
        ``trst_n``.
      - ``+test=tap``, ``trst_n`` with ``tck`` stopped, and the four-state
        simulation with no control output unknown after reset
-     - planned
+     - passed (bench, commit a2b2650)
    * - C2
      - A tile whose rays all miss was resolved with part of its depth missing,
        and the result read streamed pixels whose depth was not yet written.
      - serious
      - The result read also waits for all 128 depth beats.
      - ``+test=order``, result read against late depth
-     - planned
+     - passed (bench, commit a2b2650)
    * - C3
      - Hits of the next tile found pixels marked as written by the previous
        tile and were merged into its buffer.
@@ -223,7 +223,7 @@ A state stays planned until the run named beside it has passed.
        result read starts, and the record of written pixels is cleared then.
      - ``+test=order``, the next tile's hits against the previous tile's
        buffer with the depth late
-     - planned
+     - passed (bench, commit a2b2650)
    * - C4
      - With the bank and map arbiters deciding apart, a lane could win its
        bank and lose its map macro while another lane did the opposite, and
@@ -234,7 +234,7 @@ A state stays planned until the run named beside it has passed.
      - ``+test=workload``, dense-march tile in which all lanes contend for
        the macros, and an assertion that the first requesting lane in priority
        order is granted
-     - planned
+     - passed (bench, commit a2b2650)
    * - C5
      - The fill delivers bricks by slot without their coordinates, so the fill
        writer could not compute a bank hashed by brick coordinates.
@@ -242,7 +242,7 @@ A state stays planned until the run named beside it has passed.
      - The bank is hashed by the folded slot index.
      - ``+test=workload`` against the model, and ``+test=stream``
        ``TILE_REPLAYS`` of an axis-aligned frontal view
-     - planned
+     - passed (bench, commit a2b2650)
    * - C6
      - After ``rst_n`` alone the core's configuration returned to its reset
        values while the APB registers kept the written ones, and an APB write
@@ -254,4 +254,4 @@ A state stays planned until the run named beside it has passed.
      - ``+test=reset``, ``rst_n`` alone in mid-traffic with an APB write in
        flight, then a tile checked against the model with the written values,
        and ``+test=apb``
-     - planned
+     - passed (bench, commit a2b2650)
