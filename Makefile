@@ -4,6 +4,8 @@ THREADS ?= 8
 PYTHON ?= python3
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+OPENROAD ?= openroad
 
 include tools/tools.mk
 
@@ -11,7 +13,7 @@ LEVELS := vrc_part vrc_top
 MODES := func shift capture mbist
 PART_VIEWS := $(addprefix build/vrc_part/views/,vrc_part.lef vrc_part_SS.lib vrc_part_TT.lib vrc_part_FF.lib)
 
-.PHONY: all synth floorplan place flow views bench model early check signoff ci clean FORCE
+.PHONY: all synth floorplan place flow views gds pictures final bench model early check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -112,6 +114,26 @@ $(PART_VIEWS) &: build/vrc_part/views.sha256
 
 views: $(PART_VIEWS)
 
+# GDS of each routed level: its DEF with the layouts of the cells, the SRAMs kept as their
+# LEF pins. The top takes the partition's own GDS.
+GDS_BLACK_BOXES := --black-box fakeram_256x64 --black-box fakeram7_256x32
+build/vrc_part/final.gds: build/vrc_part/final.def flow/gds.py
+	$(call logged,vrc_part: GDS,$(LAYOUT_PYTHON) flow/gds.py $< $@ $(GDS_BLACK_BOXES),build/vrc_part/gds.log)
+
+build/vrc_top/final.gds: build/vrc_top/final.def build/vrc_part/final.gds $(PART_VIEWS) flow/gds.py
+	$(call logged,vrc_top: GDS,$(LAYOUT_PYTHON) flow/gds.py $< $@ --lef build/vrc_part/views/vrc_part.lef --cells build/vrc_part/final.gds $(GDS_BLACK_BOXES),build/vrc_top/gds.log)
+
+gds: $(LEVELS:%=build/%/final.gds)
+
+# Pictures of the routed levels for the run records
+runs/%_final.png: build/%/final.def flow/picture.tcl $(PART_VIEWS)
+	$(call logged,$*: picture,env QT_QPA_PLATFORM=offscreen LEVEL=$* OUT=build/$* STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl,build/$*/picture.log)
+
+pictures: $(LEVELS:%=runs/%_final.png)
+
+# Every hand-off file of both levels
+final: gds views
+
 # Testbench runs in Verilator, as sign-off runs them
 build/bench/bench.sha256: FORCE
 	$(call digest,$(RTL_vrc_top) $(BENCH_FILES) $(wildcard models/*.sv),$(BENCH_TOP))
@@ -149,7 +171,7 @@ check: $(PLACED)
 	$(PYTHON) scripts/check_targets.py
 
 # Whole sign-off runs, the partition first
-signoff: $(LEVELS:%=build/%/final.def) $(PART_VIEWS)
+signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS)
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
 

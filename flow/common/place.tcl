@@ -1,8 +1,8 @@
 # Placement reports
 
-proc report_placement {stage} {
+proc report_placement {stage {hold 0}} {
   global out
-  report_modes $stage
+  report_modes $stage $hold
   report_design_area
   report_cell_usage -file $out/reports/${stage}_cells.json
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_limits.rpt
@@ -31,10 +31,11 @@ proc report_placement {stage} {
   }
   puts "$stage: scan_en tree has $buffers repeaters, at most $largest loads a net"
 
-  # Vt mix
+  # Vt mix, without taps and fill
   set counts [dict create R 0 L 0 SL 0]
   foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TAPCELL|FILLER)} $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
       dict incr counts $vt
     }
   }

@@ -87,17 +87,18 @@ proc read_modes {} {
 proc apply_settings {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+
+  # Time clock wires as routed on M5: the platform's estimate takes 51 ohm/um, M5 has 19
+  set_wire_rc -clock -layer M5
+
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
 # Routing layers need the tracks, so the floorplan sets them after making those
+set top_layer [expr {$level eq "vrc_top" ? "M7" : "M6"}]
 proc set_layers {} {
-  global level
-  if {$level eq "vrc_top"} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-  } else {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-  }
+  global top_layer
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
 
 # Settings of the router's own, kept apart from the flow (a file named by FLOW_HOOKS)
@@ -137,26 +138,32 @@ proc save_stage {stage} {
   puts "saved $out/$stage.odb and $out/$stage.def"
 }
 
-# Report setup at SS in every mode
-proc report_modes {stage} {
+# Report setup at SS in every mode, and with the tree built hold at FF too
+proc report_modes {stage {hold 0}} {
   global out modes
   set summary [open $out/reports/${stage}_timing.txt w]
-  foreach mode $modes {
-    set scene ${mode}_SS
-    report_checks -path_delay max -scenes $scene -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
-      > $out/reports/${stage}_${mode}_setup.rpt
-    set worst [find_timing_paths -path_delay max -scenes $scene -group_path_count 1 -sort_by_slack]
-    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-    set failing [find_timing_paths -path_delay max -scenes $scene -slack_max 0 \
-      -group_path_count 1000000 -endpoint_path_count 1]
-    set tns 0.0
-    foreach end $failing {
-      set tns [expr {$tns + [get_property $end slack]}]
+  set checks [list max SS setup]
+  if {$hold} {
+    lappend checks min FF hold
+  }
+  foreach {delay corner check} $checks {
+    foreach mode $modes {
+      set scene ${mode}_$corner
+      report_checks -path_delay $delay -scenes $scene -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+        > $out/reports/${stage}_${mode}_$check.rpt
+      set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+      set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+      set failing [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      set tns 0.0
+      foreach end $failing {
+        set tns [expr {$tns + [get_property $end slack]}]
+      }
+      set line [format "%-8s %-5s %s wns %9.1f ps  tns %12.1f ps  failing endpoints %d" \
+        $mode $check $corner $wns $tns [llength $failing]]
+      puts $summary $line
+      puts "timing $stage $line"
     }
-    set line [format "%-8s wns %9.1f ps  tns %12.1f ps  failing endpoints %d" \
-      $mode $wns $tns [llength $failing]]
-    puts $summary $line
-    puts "timing $stage $line"
   }
   close $summary
 }

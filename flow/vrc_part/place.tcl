@@ -6,7 +6,8 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/place.tcl
 load_stage place_global
 
-# Repair slew, load and fanout
+# Buffer every port, so that no port meets logic directly, then repair slew, load and fanout
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

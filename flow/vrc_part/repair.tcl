@@ -4,30 +4,34 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set stage [file rootname [file tail [info script]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/place.tcl
+source $flow_dir/common/clock.tcl
 
 # Read the constraints again with the tree built, so that port delays count from the mean
 # clock arrival of the registers
 set clock_tree_built 1
 load_stage cts
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_modes cts_loaded 1
 
-# Repair setup, then hold at both corners. The SRAMs' inputs need about 50 ps of hold, which
-# takes a few buffers each; keep 10 ps in hand for routing.
+# Repair setup, then hold at both corners. Keep 5 ps of hold in hand for routing and for
+# the top, where flat timing reads hold inside a block a few ps worse than the block alone.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+report_hold_ends $stage
+
+# Free the delay cells for hold alone. The platform bars every xp cell, which takes the HB
+# cells too, and plain buffers took 15% more cells in the partition for the same delay.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+
+# Legalize and supply the new cells
 detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
 
-# Report setup at SS and hold at FF in every mode
+# Report
 estimate_parasitics -placement
-report_placement repair
-foreach mode $modes {
-  report_checks -path_delay min -scenes ${mode}_FF -group_path_count 10 -sort_by_slack \
-    > $out/reports/repair_${mode}_hold.rpt
-}
-report_check_types -min_delay -violators > $out/reports/repair_hold_violators.rpt
+report_clock_tree $stage
+report_placement $stage 1
 save_stage repair

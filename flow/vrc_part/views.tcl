@@ -37,7 +37,13 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 if {$routed} {
+  # Hand the extraction to the timer through a SPEF, which the timer reads alone
+  set spef $out/views/vrc_part_$corner.spef
+  file mkdir $out/views
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,34 @@
+# Partition global route
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set stage [file rootname [file tail [info script]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/place.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
+set clock_tree_built 1
+load_stage repair
+set_propagated_clock [all_clocks]
+
+# Route on the gcell grid, and stop here on overflow
+route_globally $stage
+
+# Repair what the routes cost, then legalize and route the changed nets again. Hold is
+# mended here only where it fails: a margin of zero or more also pads every end that meets
+# hold narrowly, which took some 1,800 buffers, while the extracted wires showed 6 ps of
+# hold in hand without them.
+estimate_parasitics -global_routing
+report_modes ${stage}_routed 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin -0.5
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out/reports/${stage}_incremental_congestion.rpt
+
+# Report
+estimate_parasitics -global_routing
+report_clock_tree $stage
+report_placement $stage 1
+save_stage groute
