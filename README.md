@@ -15,9 +15,9 @@ every level; only its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size; the clock
-tree, routing, GDS and whole sign-off runs are not done yet. Figures come from commit `a2b2650`
-and later (runs 01 to 03 in `runs/`).
+The design is **not signed off**. Both levels are routed to GDS with no router violations; whole
+sign-off runs are not done yet. Figures come from commits `a2b2650` to `258e7a1` (runs 01 to 03
+in `runs/`).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -27,19 +27,17 @@ and later (runs 01 to 03 in `runs/`).
 | Samples of the throughput tile | at least 49,152 | 50,601 | met in the testbench |
 | Partition utilization | 62% at first placement | 63% (218.9 x 131.5 um) | met |
 | Outline | about 1.4:1 | 450.0 x 325.4 um (1.38:1) | met |
-| Placed setup at SS, partition | within 5% (48 ps) | -80 ps on one scan-out path, lane paths met | open (constraint fix below) |
-| Placed setup at SS, top | within 5% | +32 ps | met |
+| Setup at SS, hold at FF, partition | every mode | +34.2 ps, +4.7 ps after routing | met (run 02) |
+| Setup at SS, hold at FF, top | every mode | +44.7 ps, +1.5 ps after routing | met in the flow |
 | SLVT share | at most 28% | 1.8% partition, 0.4% top | met at synthesis |
 | Scan chains | at most 400, within 5% | 48 x 348-349 in a partition, 214 chains of 348-355 at the top | met at placement |
-| Clock insertion and skew | 650 ps, 120 ps | not built | open |
+| Clock insertion and skew | 650 ps, 120 ps | partition 268.6 ps, skew 52.2 ps; top pins at 303 ps (250 planned) | partition met, top open |
 | IR drop | 0.5% partition, 1.9% top | not run | open |
 | Memory BIST | within 50,000 cycles | about 2,564 cycles in RTL simulation | netlist run open |
 
-Open items: the clock trees, routing, GDS, views from the routed partition, whole sign-off runs,
+Open items: whole sign-off runs, DRC and LVS, flat timing, the top's port buffers,
 IR drop, the scan shift and memory test simulations on the final netlist, and the mutant score
-(25 of 30 caught, 26 needed). The partition's worst placed path ran from a chain-end lockup
-latch to `scan_out`, which the functional modes now leave untimed as the top does; that change
-is not yet confirmed by a placed run.
+(25 of 30 caught, 26 needed).
 
 ## Test
 
