@@ -420,16 +420,34 @@ def check_chains(report, level, design, macros, block_lengths=None):
 def routing_settings(flow, level):
     """The highest layer in each set_routing_layers that the flow applies to a level."""
     found = []
-    for path in sorted([*Path(flow, "common").glob("*.tcl"), *Path(flow, level).glob("*.tcl")]):
+    paths = sorted([*Path(flow, "common").glob("*.tcl"), *Path(flow, level).glob("*.tcl")])
+    values = layer_variables(paths, level)
+    for path in paths:
         text = path.read_text()
         for match in re.finditer(r"set_routing_layers([^\n]*)", text):
             guards = enclosing_levels(text, match.start())
             if all(guard(level) for guard in guards):
-                layers = re.findall(r"-(?:signal|clock)\s+M\d+-(M\d+)", match[1])
+                arguments = re.sub(r"\$\{?(\w+)\}?", lambda name: values.get(name[1], name[0]), match[1])
+                layers = re.findall(r"-(?:signal|clock)\s+M\d+-(M\d+)\b", arguments)
                 if not layers:
                     raise Unreadable(f"{path}: cannot read the layers of '{match[0].strip()}'")
                 found += [(path, layer) for layer in layers]
     return found
+
+
+def layer_variables(paths, level):
+    """Layer names that the flow's scripts set in a variable, plainly or by the level:
+    set NAME M6, or set NAME [expr {$level eq "X" ? "M7" : "M6"}]."""
+    values = {}
+    for path in paths:
+        text = path.read_text()
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+\[expr\s*\{\s*\$(?:::)?level\s*(eq|ne|==|!=)\s*\"?(\w+)\"?"
+                                 r"\s*\?\s*\"?(M\d+)\"?\s*:\s*\"?(M\d+)\"?\s*\}\]", text, re.M):
+            same = (level == match[3]) == (match[2] in ("eq", "=="))
+            values[match[1]] = match[4] if same else match[5]
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+\"?(M\d+)\"?\s*$", text, re.M):
+            values[match[1]] = match[2]
+    return values
 
 
 def enclosing_levels(text, position):

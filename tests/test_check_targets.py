@@ -81,3 +81,23 @@ def test_unreadable_layout_fails(tmp_path):
     print(run.stdout)
     assert run.returncode == 1
     assert "FAIL  read" in run.stdout
+
+
+def test_routing_layers_by_level(tmp_path):
+    print("reading routing layers that a variable sets by level, and one above the limit")
+    common = tmp_path / "common"
+    common.mkdir()
+    (tmp_path / "vrc_part").mkdir()
+    (common / "setup.tcl").write_text('set top_layer [expr {$level eq "vrc_top" ? "M7" : "M6"}]\n'
+                                      "proc set_layers {} {\n  global top_layer\n"
+                                      "  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer\n}\n")
+    assert [layer for _, layer in check_targets.routing_settings(tmp_path, "vrc_part")] == ["M6", "M6"]
+    assert [layer for _, layer in check_targets.routing_settings(tmp_path, "vrc_top")] == ["M7", "M7"]
+    (common / "setup.tcl").write_text('set top_layer [expr {$level eq "vrc_part" ? "M7" : "M6"}]\n'
+                                      "set_routing_layers -signal M2-$top_layer\n")
+    report = check_targets.Report()
+    check_targets.check_routing_settings(report, "vrc_part", tmp_path)
+    assert report.failed == 1 and report.passed == 0
+    (common / "setup.tcl").write_text("set_routing_layers -signal M2-$unknown\n")
+    with pytest.raises(check_targets.Unreadable):
+        check_targets.routing_settings(tmp_path, "vrc_part")
