@@ -13,7 +13,7 @@ LEVELS := vrc_part vrc_top
 MODES := func shift capture mbist
 PART_VIEWS := $(addprefix build/vrc_part/views/,vrc_part.lef vrc_part_SS.lib vrc_part_TT.lib vrc_part_FF.lib)
 
-.PHONY: all synth floorplan place flow views gds pictures final bench model early check signoff ci clean FORCE
+.PHONY: all synth floorplan place flow views netlists gds pictures final bench model early check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -113,6 +113,12 @@ $(PART_VIEWS) &: build/vrc_part/views.sha256
 	@test -s build/vrc_part/views/vrc_part.lef || { echo "vrc_part: the views hold no LEF"; exit 1; }
 
 views: $(PART_VIEWS)
+
+# Netlists of the routed levels, for flat timing, simulation and equivalence
+build/%/final.v: build/%/final.sha256 build/%/final.odb flow/netlist.tcl
+	$(call logged,$*: netlist,env LEVEL=$* OUT=build/$* THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/netlist.tcl,build/$*/netlist.log)
+
+netlists: $(LEVELS:%=build/%/final.v)
 
 # GDS of each routed level: its DEF with the layouts of the cells, the SRAMs kept as their
 # LEF pins. The top takes the partition's own GDS.
