@@ -177,7 +177,12 @@ check: $(PLACED)
 	$(PYTHON) scripts/check_targets.py
 
 # Whole sign-off runs, the partition first
-signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS)
+# Bump sources of the top's IR analysis, from its grid. The file is committed, and a run
+# that changes it shows as a difference in the working tree.
+signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
+	$(PYTHON) flow/vrc_top/bumps.py build/vrc_top/pdn.def -o $@
+
+signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
 
