@@ -107,25 +107,45 @@ set middle_x [expr {($west_x + $east_x) / 2}]
 set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 
 # Lay the trunk from the pin in the SW corner: north over the partition on M7 to the spine,
-# then east along the spine to its centre, with a buffer every 80 um or less. The first
-# buffer is a small one at the spine's south edge, because the port's own driver sees the
-# 140 um of wire over the partition.
+# then east along the spine to its centre. The entry buffer stands at the spine's south
+# edge, the first place beside the pin that is free of the partition. The hops are long,
+# because on double-width wire a buffer costs more delay than 100 um of trunk.
+set trunk_master BUFx16f_ASAP7_75t_SL
 lassign [pin_center [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
 set start_x [expr {$port_x + 2.0}]
 set spine_low [expr {[tcl::mathfunc::min {*}$ys] + 2.0}]
-set net [new_clock_buffer clock_trunk_entry $clock_net $start_x $spine_low BUFx6f_ASAP7_75t_L]
-set hops [expr {int(ceil(($middle_x - $start_x) / 80.0))}]
-for {set hop 0} {$hop < $hops} {incr hop} {
-  set x [expr {$start_x + ($hop + 0.5) * ($middle_x - $start_x) / $hops}]
-  set net [new_clock_buffer clock_trunk_$hop $net $x $middle_y]
+set net [new_clock_buffer clock_trunk_entry $clock_net $start_x $spine_low $trunk_master]
+set trunk_nets [list $net]
+set north [expr {$middle_y - $spine_low}]
+set length [expr {$north + $middle_x - $start_x}]
+set hops [expr {int(ceil($length / 150.0)) - 1}]
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set along [expr {$hop * $length / ($hops + 1)}]
+  if {$along < $north} {
+    set x $start_x
+    set y [expr {$spine_low + $along}]
+  } else {
+    set x [expr {$start_x + $along - $north}]
+    set y $middle_y
+  }
+  set net [new_clock_buffer clock_trunk_$hop $net $x $y $trunk_master]
+  lappend trunk_nets $net
 }
 
 # Split into the bar of the H at the centre, and drive each arm from the end of the bar.
 # Each arm ends at the clock pins of a north and a south partition, 30 um away.
-set centre [new_clock_buffer clock_h_centre $net $middle_x $middle_y]
+set centre [new_clock_buffer clock_h_centre $net $middle_x $middle_y $trunk_master]
+lappend trunk_nets $centre
 set arms [dict create]
 foreach side {west east} x [list $west_x $east_x] {
-  dict set arms $side [new_clock_buffer clock_h_$side $centre $x $middle_y]
+  dict set arms $side [new_clock_buffer clock_h_$side $centre $x $middle_y $trunk_master]
+  lappend trunk_nets [dict get $arms $side]
+}
+
+# Route the trunk and the H at double width and spacing, which halves their resistance
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach trunk_net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
 foreach iterm $partitions {
   lassign [pin_center $iterm] x y

@@ -6,9 +6,8 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/place.tcl
 load_stage place_global
 
-# Repair slew, load and fanout. The ports get no buffers of their own: those of the fill
-# ports and of the south edge crowded the spine around the tile buffer, which then no
-# longer routed.
+# Buffer every port, so that no port meets logic directly, then repair slew, load and fanout
+buffer_ports
 estimate_parasitics -placement
 repair_design
 
