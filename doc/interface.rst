@@ -310,18 +310,18 @@ TAP and scan ports
      - 4 ns in shift
    * - ``scan_in``
      - in
-     - 208
+     - 214
      - ``clk``
      - S
      - 4 ns in shift
    * - ``scan_out``
      - out
-     - 208
+     - 214
      - ``clk``
      - S
      - 4 ns in shift
 
-There are 48 chains in each partition and 16 in the top, 208 in all (``C`` in
+There are 48 chains in each partition and 22 in the top, 214 in all (``C`` in
 the port declaration). ``scan_out`` is tied to 0 in the RTL and the chains are
 stitched by the flow. ``vrc_top`` has one parameter, ``NUM_LANES``, which the
 testbench does not override.

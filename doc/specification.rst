@@ -757,10 +757,13 @@ Scan
 
 Full scan uses muxed scan flops, stitched in placement order into chains of at
 most 400 flops whose lengths are within 5% of each other at each level. Each
-partition has 48 chains and the top 16, so the block has 208 scan inputs and
+partition has 48 chains and the top 22, so the block has 214 scan inputs and
 outputs. A lockup latch (``vrc_lockup``) is placed wherever a chain crosses a
-partition boundary or a clock domain. The reset synchronizers and all ``tck``
-flops are left out of the chains. Shift on the ``clk`` pin does not move the
+partition boundary or a clock domain. The reset synchronizers, the two flops of
+the test mode synchronizer and all ``tck`` flops are left out of the chains.
+The test mode synchronizer selects the APB clock at the test clock mux, so it
+must hold its value while the chains shift; in a chain it would take the
+shifted data and stop the APB registers' clock. Shift on the ``clk`` pin does not move the
 ``tck`` flops, and the TAP, as the test controller, is tested through its own
 port. Clock gates take ``scan_en`` on their test enable, so all gated clocks
 run in shift. During shift and capture you hold ``rst_n`` and ``presetn``
@@ -920,7 +923,7 @@ Other figures
    * - partition scan chains
      - 12,000 / 48 = 250 flops a chain, against 400
    * - top scan chains
-     - 16 chains hold at most 6,400 flops, which the first synthesis checks
+     - 22 chains of about 355 flops hold the top's 7,807 scan flops
    * - SLVT cells
      - at most 28% at each level
    * - timing

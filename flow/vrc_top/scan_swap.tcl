@@ -6,6 +6,19 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan.tcl
 load_stage pins
 
+# Keep the test mode synchronizer out of the chains. It selects the APB clock, which must
+# stay on clk while the chains shift; scanned, it took the shifted data and stopped the APB
+# registers' clock.
+rename scan_candidates all_scan_candidates
+proc scan_candidates {} {
+  lmap inst [all_scan_candidates] {
+    if {[regexp {^u_test_mode_sync[./]} [$inst getName]]} {
+      continue
+    }
+    set inst
+  }
+}
+
 # Swap the flops, and give clock gates whose test enable was tied off the scan enable
 set swapped [swap_scan_flops scan_en]
 set gates [connect_gate_enables scan_en]
