@@ -186,17 +186,26 @@ signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
 
-# Continuous integration: every step runs, and the last line counts them
+# The project's own checks of the routed levels
+include scripts/flow_audit.mk
+include scripts/gatesim.mk
+
+# Continuous integration: every step runs, and the last line counts them. Coverage is
+# measured on the top's bench, which also runs every partition.
 CI_CHECKS ?= lock,design,bench
+CI_CHECKS_TOP ?= lock,design,bench,coverage
 ci:
 	@passed=0; failed=0; \
 	step() { label=$$1; shift; echo "== $$label"; \
 	  if "$$@"; then passed=$$((passed + 1)); echo "== $$label: pass"; \
 	  else failed=$$((failed + 1)); echo "== $$label: FAIL"; fi; }; \
 	step "partition design and bench" $(SIGNOFF) run signoff/vrc_part.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_vrc_part; \
-	step "top design and bench" $(SIGNOFF) run signoff/vrc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_vrc_top; \
+	step "top design, bench and coverage" $(SIGNOFF) run signoff/vrc_top.toml --only $(CI_CHECKS_TOP) -j $(THREADS) --out build/signoff/ci_vrc_top; \
 	step "reference model" $(MAKE) --no-print-directory model; \
-	step "flow" $(MAKE) --no-print-directory flow; \
+	step "flow" $(MAKE) --no-print-directory flow netlists; \
+	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
+	step "gate-level simulations" $(MAKE) --no-print-directory gate-sims; \
+	step "script tests" $(PYTHON) -m pytest -q tests; \
 	step "early sign-off" $(MAKE) --no-print-directory early PLACED=; \
 	step "floorplan and scan targets" $(MAKE) --no-print-directory check PLACED=; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
