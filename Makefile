@@ -8,6 +8,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 OPENROAD ?= openroad
 
 include tools/tools.mk
+include tools/equiv.mk
 
 LEVELS := vrc_part vrc_top
 MODES := func shift capture mbist
@@ -204,6 +205,7 @@ ci:
 	step "reference model" $(MAKE) --no-print-directory model; \
 	step "flow" $(MAKE) --no-print-directory flow netlists; \
 	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
+	step "equivalence" $(MAKE) --no-print-directory equiv; \
 	step "gate-level simulations" $(MAKE) --no-print-directory gate-sims; \
 	step "script tests" $(PYTHON) -m pytest -q tests; \
 	step "early sign-off" $(MAKE) --no-print-directory early PLACED=; \
