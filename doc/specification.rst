@@ -713,6 +713,14 @@ and about 30 um to the pin). The trunk is therefore about 480 um. Each
 partition is at the same distance from the centre, so the partition far from
 the entry corner costs no more insertion than the near one.
 
+The trunk has four buffer stages: an entry buffer at the spine's south edge,
+one buffer half way to the centre, the H's centre and one buffer at each end of
+the bar. They are the strongest clock buffers in SLVT (``BUFx16f``), about
+125 um apart, and the trunk and H are routed at double width and spacing. On
+this kit a buffer stage costs more than 100 um of such wire, so fewer, longer
+hops give the shorter insertion. The partitions' clock pins then arrive at
+about 245 ps at SS.
+
 The top's registers hang on the same H and are balanced to the partitions'
 insertion delay, taken from their timing views. The planned insertion at SS is
 about 250 ps in the top and at most 350 ps in a partition, against the 650 ps

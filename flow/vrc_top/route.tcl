@@ -22,7 +22,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/${stage}_extracted.spef
 read_spef $out/${stage}_extracted.spef
 report_modes ${stage}_extracted 1
-repair_timing -hold -hold_margin -0.5
+# Keep 3 ps in hand: with -0.5 two fill inputs ended at -0.2 ps, and the views and the
+# flat timing differ from the flow by a few ps
+repair_timing -hold -hold_margin 3
 detailed_placement
 global_connect
 puts "route: released the wires of [release_changed_nets $snapshot] nets for the repair"
