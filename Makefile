@@ -188,6 +188,7 @@ signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
 
 # The project's own checks of the routed levels
+include scripts/checks.mk
 include scripts/flow_audit.mk
 include scripts/gatesim.mk
 
@@ -206,6 +207,7 @@ ci:
 	step "flow" $(MAKE) --no-print-directory flow netlists; \
 	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
 	step "equivalence" $(MAKE) --no-print-directory equiv; \
+	step "flat timing, clock tree and layout figures" $(MAKE) --no-print-directory own-checks; \
 	step "gate-level simulations" $(MAKE) --no-print-directory gate-sims; \
 	step "script tests" $(PYTHON) -m pytest -q tests; \
 	step "early sign-off" $(MAKE) --no-print-directory early PLACED=; \

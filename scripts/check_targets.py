@@ -341,8 +341,9 @@ def chain_kind(macro, pin, macros):
     return None
 
 
-def trace_chain(design, macros, start, block_lengths):
-    """Scan flops from the input port start to the scan output it reaches."""
+def trace_chain(design, macros, start, block_lengths, path=None):
+    """Scan flops from the input port start to the scan output it reaches. A list given as
+    path collects each step passed, as (kind, instance)."""
     flops, net, came_from, seen = 0, design.net_of.get(("PIN", start)), ("PIN", start), set()
     if net is None:
         raise ChainError(f"{start} drives no net")
@@ -373,6 +374,8 @@ def trace_chain(design, macros, start, block_lengths):
         if len(steps) != 1:
             raise ChainError(f"the chain from {start} has {len(steps)} successors at net {net}")
         kind, component, pin = steps[0]
+        if path is not None:
+            path.append((kind, component))
         if kind == "end":
             return flops, component
         if kind == "flop":
@@ -392,12 +395,13 @@ class ChainError(Exception):
     pass
 
 
-def check_chains(report, level, design, macros, block_lengths=None):
+def check_chains(report, level, design, macros, block_lengths=None, paths=None):
     starts = sorted((name for name in design.pins if bus_name(name) == "scan_in"), key=lambda name: int(re.search(r"\d+", name)[0]))
     lengths, ends, problems = {}, {}, []
     for start in starts:
         try:
-            lengths[start], ends[start] = trace_chain(design, macros, start, block_lengths)
+            path = paths.setdefault(start, []) if paths is not None else None
+            lengths[start], ends[start] = trace_chain(design, macros, start, block_lengths, path)
         except ChainError as error:
             problems.append(str(error))
     if not starts:

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# Flat timing verdicts
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+from flat_sessions import CORNERS, MODES, Report, Unreadable, check_design, sessions
+
+CHECK_LINE = re.compile(r"^wns (-?[\d.]+) tns (-?[\d.]+) failing (\d+) from (\S+) to (\S+)$")
+COUNT_LINE = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
+
+
+def check_slack(report, label, session, check):
+    text = session.value(check)
+    if text == "none":
+        report.item(f"{label}/{check}", False, "no timed path, so the clocks or the netlist are not as expected")
+        return None
+    match = CHECK_LINE.match(text)
+    if not match:
+        raise Unreadable(f"{session.name}: cannot parse '{check} {text}'")
+    wns, tns, failing = float(match[1]), float(match[2]), int(match[3])
+    report.item(f"{label}/{check}", wns >= 0.0 and failing == 0,
+                f"wns {wns:.1f} ps, tns {tns:.1f} ps, {failing} failing endpoints; worst from {match[4]} to {match[5]}")
+    return wns, tns, failing
+
+
+def unconstrained_endpoints(path):
+    """Endpoint names from the timer's unconstrained-endpoint warning, which must agree with its count."""
+    lines = path.read_text().splitlines()
+    names, expected = [], None
+    for line in lines:
+        match = COUNT_LINE.match(line.strip())
+        if match:
+            expected = int(match[1])
+        elif line.startswith("  ") and line.strip():
+            names.append(line.strip())
+        elif line.strip():
+            raise Unreadable(f"{path}: cannot parse '{line.strip()}'")
+    if expected is None and names:
+        raise Unreadable(f"{path} lists endpoints without their count")
+    if expected is not None and expected != len(names):
+        raise Unreadable(f"{path} counts {expected} endpoints and lists {len(names)}")
+    return names
+
+
+def check_unconstrained(report, label, session, mode):
+    """Unread input ports are expected, and outside shift the scan inputs of the chain heads,
+    whose ports the constraints cut. Any other endpoint without a constraint fails."""
+    names = unconstrained_endpoints(session.listed_file("unconstrained_report"))
+    kinds = Counter()
+    others = []
+    for name in names:
+        if "/" not in name:
+            kinds["input ports"] += 1
+        elif mode != "shift" and name.endswith("/SI"):
+            kinds["chain-head scan inputs"] += 1
+        else:
+            others.append(name)
+    expected = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) or "none"
+    report.item(f"{label}/unconstrained", not others,
+                f"{len(names)} endpoints ({expected})" if not others
+                else f"{len(others)} unexpected of {len(names)}, such as {others[:3]}")
+    return len(names)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the flat timing sessions of every mode and corner.")
+    parser.add_argument("folder", help="the sessions' folder (build/checks/timing)")
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    args = parser.parse_args()
+
+    report = Report()
+    names = [f"{mode}_{corner}" for mode in args.modes for corner in args.corners]
+    print(f"reading {len(names)} flat timing sessions from {args.folder}", flush=True)
+    table = []
+    for name, session in sessions(report, args.folder, "timing", names).items():
+        label = f"timing/{name}"
+        mode = name.rsplit("_", 1)[0]
+        try:
+            check_design(report, label, session)
+            setup = check_slack(report, label, session, "setup")
+            hold = check_slack(report, label, session, "hold")
+            count = check_unconstrained(report, label, session, mode)
+            if setup and hold:
+                table.append((name, *setup, *hold, count, session.value("elapsed_s")))
+        except Unreadable as error:
+            report.item(f"{label}/read", False, str(error))
+
+    if table:
+        print()
+        print(f"{'session':<12} {'setup wns':>10} {'tns':>10} {'fail':>5} {'hold wns':>10} {'tns':>10} {'fail':>5} {'unconstr':>9} {'time s':>7}")
+        for name, setup_wns, setup_tns, setup_fail, hold_wns, hold_tns, hold_fail, count, elapsed in table:
+            print(f"{name:<12} {setup_wns:>10.1f} {setup_tns:>10.1f} {setup_fail:>5} {hold_wns:>10.1f} {hold_tns:>10.1f} {hold_fail:>5} {count:>9} {elapsed:>7}")
+        print(f"worst paths: {Path(args.folder)}/SESSION_setup.rpt and SESSION_hold.rpt")
+    return report.close()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,37 @@
+# Flat timing of the block
+
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+
+# Worst slack, total negative slack and failing endpoints of setup and hold
+foreach {delay check} {max setup min hold} {
+  set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $worst] == 0} {
+    puts $summary "$check none"
+    continue
+  }
+  set path [lindex $worst 0]
+  set wns [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set tns 0.0
+  set failing 0
+  foreach end_path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $end_path slack]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+  }
+  puts $summary [format "%s wns %.1f tns %.1f failing %d from %s to %s" $check $wns $tns $failing $start $end]
+  puts [format "%s: %s wns %.1f ps, tns %.1f ps, %d failing endpoints" $session $check $wns $tns $failing]
+
+  # Keep the worst paths of each group
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out/${session}_$check.rpt
+}
+
+# List the endpoints that no constraint reaches
+check_setup -unconstrained_endpoints -verbose > $out/${session}_unconstrained.txt
+puts $summary "unconstrained_report $out/${session}_unconstrained.txt"
+
+finish_summary
