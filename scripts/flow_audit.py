@@ -10,9 +10,9 @@ from pathlib import Path
 
 SECTIONS = ("sdc", "timing", "unconstrained", "placement", "macros", "supply", "routing", "drc")
 
-# Items of each level, as LEVEL:flow:ITEM in signoff/pending
+# Items of each level, as flow:LEVEL:ITEM in signoff/pending
 ITEMS = """\
-items, each LEVEL:flow:ITEM (a row of signoff/pending with that key, * allowed, lists it as OPEN):
+items, each flow:LEVEL:ITEM (a row of signoff/pending with that key, * allowed, lists it as OPEN):
   setup_SS_MODE        negative setup slack at SS in MODE
   hold_FF_MODE         negative hold slack at FF in MODE
   unconstrained_MODE   endpoints without a timing check in MODE (check_setup)
@@ -230,7 +230,7 @@ def names(values, total=None):
 
 def judge(report):
     """Turn a report into items, each failed or not, with its figure."""
-    prefix = f"{report.level}:flow:"
+    prefix = f"flow:{report.level}:"
     items = []
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         for mode in report.modes:
@@ -305,16 +305,16 @@ def read_pending(path):
             continue
         key, reason = (line.split(None, 1) + [""])[:2]
         parts = key.split(":")
-        if len(parts) < 2 or parts[1] != "flow":
+        if parts[0] != "flow":
             continue
-        if len(parts) > 3 or not reason.strip():
-            raise ReportError(f"{path} line {number}: a flow row is NAME:flow[:ITEM] and a reason")
-        rows.append(Row(key, reason.strip(), parts[0], parts[2] if len(parts) == 3 else "*"))
+        if len(parts) not in (2, 3) or not reason.strip():
+            raise ReportError(f"{path} line {number}: a flow row is flow:LEVEL[:ITEM] and a reason")
+        rows.append(Row(key, reason.strip(), parts[1], parts[2] if len(parts) == 3 else "*"))
     return rows
 
 
 def covering_rows(item, rows):
-    name, _, rest = item.key.partition(":flow:")
+    _, name, rest = item.key.split(":", 2)
     return [row for row in rows if fnmatch.fnmatchcase(name, row.name) and fnmatch.fnmatchcase(rest, row.item)]
 
 
@@ -349,7 +349,7 @@ def main(argv=None):
                 raise ReportError(f"no result for mode {', '.join(absent)}")
             judged = judge(report)
         except (OSError, ReportError) as error:
-            items.append(Item(f"{level}:flow:report", True, f"{path}: {error}", status="FAIL"))
+            items.append(Item(f"flow:{level}:report", True, f"{path}: {error}", status="FAIL"))
             continue
         items += judged
         levels.append(level)

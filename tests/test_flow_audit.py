@@ -87,48 +87,48 @@ def test_clean_report_passes(tmp_path):
     code, output = run_gate(tmp_path, [report_text()], modes="func shift")
     assert code == 0
     assert "14 passed, 0 failed" in output.splitlines()
-    assert status_of(output, "vrc_part:flow:setup_SS_func") == "PASS"
+    assert status_of(output, "flow:vrc_part:setup_SS_func") == "PASS"
 
 
 def test_negative_slack_fails(tmp_path):
     code, output = run_gate(tmp_path, [report_text(setup_wns={"func": -3.1})])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:setup_SS_func") == "FAIL"
-    assert status_of(output, "vrc_part:flow:setup_SS_shift") == "PASS"
+    assert status_of(output, "flow:vrc_part:setup_SS_func") == "FAIL"
+    assert status_of(output, "flow:vrc_part:setup_SS_shift") == "PASS"
     assert "wns -3.1 ps" in output
 
 
 def test_unconstrained_endpoint_fails(tmp_path):
     code, output = run_gate(tmp_path, [report_text(endpoints={"func": ["u_ports.state$_DFF_P_/SI"]})])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:unconstrained_func") == "FAIL"
+    assert status_of(output, "flow:vrc_part:unconstrained_func") == "FAIL"
     assert "u_ports.state$_DFF_P_/SI" in output
 
 
 def test_pending_row_makes_failure_open(tmp_path):
     report = report_text(endpoints={"func": ["u_ports.state$_DFF_P_/SI"]})
-    pending = "vrc_part:flow:unconstrained_func  1 endpoint: a chain head behind a false-pathed scan input\n"
+    pending = "flow:vrc_part:unconstrained_func  1 endpoint: a chain head behind a false-pathed scan input\n"
     code, output = run_gate(tmp_path, [report], pending)
     assert code == 0
-    assert status_of(output, "vrc_part:flow:unconstrained_func") == "OPEN"
+    assert status_of(output, "flow:vrc_part:unconstrained_func") == "OPEN"
     assert "a chain head behind a false-pathed scan input" in output
     assert "1 open in" in output
 
 
 def test_pending_row_with_wildcard(tmp_path):
     report = report_text(setup_wns={"func": -3.1, "shift": -1.0})
-    pending = "vrc_*:flow:setup_SS_*  -3.1 ps on the port paths\n"
+    pending = "flow:vrc_*:setup_SS_*  -3.1 ps on the port paths\n"
     code, output = run_gate(tmp_path, [report], pending)
     assert code == 0
-    assert status_of(output, "vrc_part:flow:setup_SS_shift") == "OPEN"
+    assert status_of(output, "flow:vrc_part:setup_SS_shift") == "OPEN"
 
 
 def test_overlapping_pending_rows_are_both_used(tmp_path):
     report = report_text(setup_wns={"func": -3.1})
-    pending = "vrc_part:flow\tthe first routed run\nvrc_part:flow:setup_SS_func  -3.1 ps on the port paths\n"
+    pending = "flow:vrc_part\tthe first routed run\nflow:vrc_part:setup_SS_func  -3.1 ps on the port paths\n"
     code, output = run_gate(tmp_path, [report], pending)
     assert code == 0
-    assert status_of(output, "vrc_part:flow:setup_SS_func") == "OPEN"
+    assert status_of(output, "flow:vrc_part:setup_SS_func") == "OPEN"
 
 
 def test_pending_row_of_another_check_is_ignored(tmp_path):
@@ -136,14 +136,14 @@ def test_pending_row_of_another_check_is_ignored(tmp_path):
     pending = "vrc_part:slack  -3.1 ps, which sign-off judges on its own\n"
     code, output = run_gate(tmp_path, [report], pending)
     assert code == 1
-    assert status_of(output, "vrc_part:flow:setup_SS_func") == "FAIL"
+    assert status_of(output, "flow:vrc_part:setup_SS_func") == "FAIL"
 
 
 def test_pending_row_that_covers_nothing_fails(tmp_path):
-    pending = "vrc_part:flow:router_drc  12 markers on M2\n"
+    pending = "flow:vrc_part:router_drc  12 markers on M2\n"
     code, output = run_gate(tmp_path, [report_text()], pending)
     assert code == 1
-    assert status_of(output, "vrc_part:flow:router_drc") == "PASS"
+    assert status_of(output, "flow:vrc_part:router_drc") == "PASS"
     assert "covers nothing that fails" in output
 
 
@@ -151,21 +151,21 @@ def test_unmatched_constraint_fails(tmp_path):
     text = "[WARNING STA-0366] port 'no_such_port' not found."
     code, output = run_gate(tmp_path, [report_text(unmatched={"shift": [text]})])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:sdc_shift") == "FAIL"
-    assert status_of(output, "vrc_part:flow:sdc_func") == "PASS"
+    assert status_of(output, "flow:vrc_part:sdc_shift") == "FAIL"
+    assert status_of(output, "flow:vrc_part:sdc_func") == "PASS"
 
 
 def test_missing_router_report_fails(tmp_path):
     code, output = run_gate(tmp_path, [report_text(drc="status missing markers none")])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:router_drc") == "FAIL"
+    assert status_of(output, "flow:vrc_part:router_drc") == "FAIL"
 
 
 @pytest.mark.parametrize("section", flow_audit.SECTIONS)
 def test_missing_section_fails(tmp_path, section):
     code, output = run_gate(tmp_path, [report_text(drop_section=section)])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:report") == "FAIL"
+    assert status_of(output, "flow:vrc_part:report") == "FAIL"
     assert f"section {section}" in output
 
 
@@ -179,15 +179,15 @@ def test_missing_end_fails(tmp_path):
 def test_garbled_line_fails(tmp_path):
     code, output = run_gate(tmp_path, [report_text(extra_line="timing setup func SS wns 3..4 tns 0 failing 0")])
     assert code == 1
-    assert status_of(output, "vrc_part:flow:report") == "FAIL"
+    assert status_of(output, "flow:vrc_part:report") == "FAIL"
     assert "cannot read" in output
 
 
 def test_pending_row_cannot_cover_a_bad_report(tmp_path):
-    pending = "vrc_part:flow  every item is open\n"
+    pending = "flow:vrc_part  every item is open\n"
     code, output = run_gate(tmp_path, [report_text(drop_section="timing")], pending)
     assert code == 1
-    assert status_of(output, "vrc_part:flow:report") == "FAIL"
+    assert status_of(output, "flow:vrc_part:report") == "FAIL"
 
 
 def test_missing_mode_fails(tmp_path):
@@ -202,15 +202,15 @@ def test_missing_report_file_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), "--pending", str(pending_path),
                              str(tmp_path / "vrc_top.txt")], capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
-    assert "FAIL  vrc_top:flow:report" in result.stdout
+    assert "FAIL  flow:vrc_top:report" in result.stdout
 
 
 def test_two_levels(tmp_path):
     reports = [report_text(), report_text(level="vrc_top", setup_wns={"shift": -0.5})]
     code, output = run_gate(tmp_path, reports)
     assert code == 1
-    assert status_of(output, "vrc_top:flow:setup_SS_shift") == "FAIL"
-    assert status_of(output, "vrc_part:flow:setup_SS_shift") == "PASS"
+    assert status_of(output, "flow:vrc_top:setup_SS_shift") == "FAIL"
+    assert status_of(output, "flow:vrc_part:setup_SS_shift") == "PASS"
     assert "27 passed, 1 failed" in output.splitlines()
 
 
