@@ -17,9 +17,9 @@ Causes and fixes:
   the H's centre and its two arms: seven stages at 30 to 48 ps each. It now has
   four stages of BUFx16f in SLVT about 125 um apart, on wires of double width
   and spacing, which halve their resistance (commit ``c494f04``).
-* The top's ports are buffered again. The earlier failure to route them came
-  with the old repair at global route; with it gone, global route leaves no
-  overflow.
+* The top's ports are buffered again. They had been left out because their
+  buffers crowded the spine in an earlier floorplan; with the present one,
+  global route leaves no overflow with them.
 * The gate-level shift simulation through all 214 chains failed on chains 198 to
   201: the test mode synchronizer had been scanned, so it took the shifted data
   and switched the APB clock mux. It now stays out of the chains, as the
