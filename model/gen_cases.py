@@ -342,14 +342,31 @@ def row_scene(rng, bricks, low, high):
     return scene
 
 
+# Pixels of the second half of the tile with bit 6 clear, four depth beats or more apart
+HELD_PIXELS = (520, 552, 648, 680, 776, 808, 904, 936)
+
+
 def case_dup():
     rng = random.Random(1004)
-    scene = row_scene(rng, [(0, 1, 1), (1, 1, 1), (1, 0, 1), (1, 1, 0), (2, 1, 1)], 0x00, 0x20)
+    bricks = [(0, 1, 1), (1, 1, 1), (1, 0, 1), (1, 1, 0), (2, 1, 1)]
+    bricks += [(bx, 8, 8) for bx in range(4)] + [(bx, 10, 10) for bx in range(4)]
+    scene = row_scene(rng, bricks, 0x00, 0x20)
     set_voxel(scene, (6, 5, 5), 0x90)
     set_voxel(scene, (5, 6, 5), 0x91)
     set_voxel(scene, (5, 5, 6), 0x42)
     rays = []
     depth = [T_INF] * model.PIXELS
+
+    # First, while the depth stream is held at beat 64: groups of four rays that the dispatch
+    # sends to partitions 0 to 3 in turn. The far and the near hit of one pixel wait in the
+    # merge queues of partitions 0 and 3 and become ready together.
+    for group, pixel in enumerate(HELD_PIXELS):
+        y, z = 32.5 + (group % 4), 32.5 + (group // 4)
+        set_voxel(scene, (12, int(y), int(z)), 0xA0 + group)
+        rays.append(axis_ray(pixel, (0.5, y, z), 0, 0))
+        rays.append(axis_ray(100 + 2 * group, (0.5, 40.5 + (group % 4), 40.5 + (group // 4)), 0, 0))
+        rays.append(axis_ray(101 + 2 * group, (0.5, 40.5 + (group + 2) % 4, 43.5 - (group // 4)), 0, 0))
+        rays.append(axis_ray(pixel, (3.5, y, z), 0, 0))
 
     # nearer hit wins, in both orders
     rays.append(axis_ray(5, (0.5, 5.5, 5.5), 0, 0))
@@ -387,7 +404,8 @@ def case_dup():
         rays.append(axis_ray(13, (start, 5.5, 5.5), 0, 0))
     for start in (3.0, 0.5, 5.5):
         rays.append(axis_ray(1023, (start, 5.5, 5.5), 0, 0))
-    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream(depth), config=model.Config(), timed=False)
+    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream(depth), config=model.Config(), timed=False,
+                hold_depth=64)
 
 
 # Case: pixel 2 retires last, nearer than its opaque depth
@@ -635,6 +653,260 @@ def case_far():
     return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream(random_depth(rng)), config=config, timed=False)
 
 
+# Case: every lane holds eight long rays once all rays are in, so a partition or lane that
+# takes more than its share of the tile lengthens it by about a whole ray
+
+def case_balance():
+    rng = random.Random(1017)
+    scene = Scene()
+    for by in range(8):
+        for bx in range(16):
+            scene.add((bx, by, 0), uniform_brick(rng, 0x00, 0x30))
+    rays = []
+    for number in range(4 * LANES * 8):
+        y = 0.5 + (number * 7) % 32
+        z = 0.5 + (number % 4)
+        rays.append(axis_ray(number, (0.0, y, z), 0, 0))
+    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=True)
+
+
+# Case: boundary times that saturate in every level of skip. A skip that leaves its cell at
+# T_INF reaches the far plane, so none of these rays may go on to the dense bricks beside it.
+
+def saturate_scene(rng):
+    scene = Scene()
+    dense = [0xC0] * 64
+
+    # 16-cell (1,1,1): 8-cells with an odd coordinate sum full, the others empty
+    for k in range(2):
+        for j in range(2):
+            for i in range(2):
+                if (i + j + k) % 2 == 0:
+                    continue
+                for bz in range(2):
+                    for by in range(2):
+                        for bx in range(2):
+                            scene.add((4 + 2 * i + bx, 4 + 2 * j + by, 4 + 2 * k + bz), dense)
+
+    # 16-cell (2,1,1): a checkerboard of dense and empty bricks
+    for bz in range(4, 8):
+        for by in range(4, 8):
+            for bx in range(8, 12):
+                if (bx + by + bz) % 2:
+                    scene.add((bx, by, bz), dense)
+                else:
+                    scene.add_empty((bx, by, bz))
+
+    # low bricks for the rays that march normally
+    for bx in range(16):
+        scene.add((bx, 12, 12), uniform_brick(rng, 0x00, 0x30))
+    return scene
+
+
+def case_saturate():
+    rng = random.Random(1018)
+    scene = saturate_scene(rng)
+    never = (INACTIVE, INACTIVE, INACTIVE)
+    kinds = []
+
+    # 8-skips from the middle of each empty 8-cell of 16-cell (1,1,1), toward its full neighbours
+    for k in range(2):
+        for j in range(2):
+            for i in range(2):
+                if (i + j + k) % 2:
+                    continue
+                origin = tuple((16 + 8 * value + 3) * 64 + 32 for value in (i, j, k))
+                kinds.append((origin, (i, j, k), never))
+
+    # 16-skips from the empty 16-cells beside it, into full 8-cells
+    kinds.append(((8 * 64 + 32, 28 * 64 + 32, 20 * 64 + 32), (0, 0, 0), never))
+    kinds.append(((28 * 64 + 32, 8 * 64 + 32, 20 * 64 + 32), (0, 0, 0), never))
+    kinds.append(((20 * 64 + 32, 28 * 64 + 32, 8 * 64 + 32), (0, 0, 0), never))
+    kinds.append(((20 * 64 + 32, 28 * 64 + 32, 40 * 64 + 32), (1, 1, 1), never))
+
+    # 4-skips from empty bricks of the checkerboard
+    for brick, sign in (((8, 4, 4), (0, 0, 0)), ((9, 5, 4), (1, 1, 0)), ((10, 6, 6), (1, 0, 1)), ((11, 7, 6), (1, 1, 1))):
+        origin = tuple((4 * value + 1) * 64 + 32 for value in brick)
+        kinds.append((origin, sign, never))
+
+    # one huge but active inverse magnitude: its boundary times saturate as well
+    for axis in range(3):
+        magnitude = [INACTIVE] * 3
+        magnitude[axis] = 0x1000000
+        kinds.append(((19 * 64 + 32, 19 * 64 + 32, 19 * 64 + 32), (0, 0, 0), tuple(magnitude)))
+    kinds.append(((40 * 64 + 32, 20 * 64 + 32, 20 * 64 + 32), (1, 0, 1), (0x1FFFFFE, 0x1000000, INACTIVE)))
+
+    # each kind a dozen times in a row, so that every partition and lane steps it
+    rays = []
+    for origin, sign, magnitude in kinds:
+        for _ in range(12):
+            rays.append(raw_ray(len(rays), origin, sign, magnitude))
+
+    # ordinary rays that cross the low bricks
+    for number in range(16):
+        rays.append(axis_ray(len(rays), (0.0, 48.5 + (number % 4), 48.5 + (number // 4)), 0, 0))
+    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=False)
+
+
+# Case: the word cache. Short rays that hit at their first sample share table entries with
+# long rays whose first sample reads the same sub-cube of a low brick, so a new ray must not
+# take the word that the previous ray left in its entry. Oblique rays cross the middle of
+# bricks on all three axes. Beside each crossing lies a dense voxel that the ray never visits,
+# in the sub-cube that it has just left, so a cached word may serve its own sub-cube alone.
+
+def cache_crossings(trace):
+    # samples that leave the cached sub-cube for another one of the same brick across one
+    # axis, each with the voxel that the old word holds at the new voxel's byte
+    found = []
+    tag = None
+    brick = None
+    for step in trace.steps:
+        if step.kind != model.SAMPLE:
+            tag = brick = None
+            continue
+        current = brick_of(step.voxel)
+        if current != brick:
+            tag, brick = None, current
+        local = [value & 3 for value in step.voxel]
+        cube = model.subcube(*local)
+        if tag is not None and cube != tag and bin(cube ^ tag).count("1") == 1:
+            axis = (cube ^ tag).bit_length() - 1
+            stale = tuple(4 * brick[index] + ((tag >> index) & 1) * 2 + (local[index] & 1) for index in range(3))
+            found.append((axis, stale))
+        if step.bank >= 0:
+            tag = cube
+    return found
+
+
+def case_cache():
+    rng = random.Random(1019)
+    scene = Scene()
+    rows = [(3, 3), (3, 9), (9, 3), (9, 9)]
+    for by, bz in rows:
+        for bx in range(16):
+            scene.add((bx, by, bz), [0x10 + ((bx + by + bz) & 7)] * 64)
+    dense = [(bx, 13, 13) for bx in range(0, 16, 2)]
+    for brick in dense:
+        scene.add(brick, [0xC8] * 64)
+    block = [(bx, by, bz) for bz in range(4, 9) for by in range(4, 9) for bx in range(5)]
+    for brick in block:
+        scene.add(brick, uniform_brick(rng, 0x00, 0x30))
+    volume = model.load_fill(fill_stream(scene))
+
+    # oblique rays through the block of bricks 0..4, 4..8, 4..8, none of which visits a trap
+    low, high = (0.0, 16.0, 16.0), (20.0, 36.0, 36.0)
+    oblique = []
+    visited = set()
+    traps = set()
+    while len(oblique) < 320:
+        direction = [rng.uniform(0.3, 1.0) * rng.choice((-1, 1)) for _ in range(3)]
+        origin = [rng.uniform(low[axis], high[axis]) for axis in range(3)]
+        face = rng.randrange(3)
+        origin[face] = low[face] if direction[face] > 0 else high[face]
+        word = make_ray(0, origin, direction)
+        trace = model.Trace()
+        model.march(word, volume, model.Config(), trace)
+        path = {step.voxel for step in trace.steps if step.kind == model.SAMPLE}
+        if len(trace.steps) < 30 or path & traps:
+            continue
+        picks = {}
+        for axis, stale in cache_crossings(trace):
+            if axis not in picks and stale not in path and stale not in visited and brick_of(stale) in block:
+                picks[axis] = stale
+        if len(picks) == 3:
+            oblique.append(word)
+            visited |= path
+            traps |= set(picks.values())
+    for voxel in traps:
+        set_voxel(scene, voxel, 0xD0)
+
+    # a mix of the three kinds, each ray its own pixel
+    rays = []
+    for number in range(800):
+        local = [0.25 + 0.5 * (number % 2), 0.25 + 0.5 * ((number >> 1) % 2), 0.25 + 0.5 * ((number >> 2) % 2)]
+        choice = rng.random()
+        if oblique and choice < 0.4:
+            rays.append((oblique.pop() & ~0x3FF) | number)
+        elif choice < 0.75:
+            brick = dense[rng.randrange(len(dense))]
+            origin = [4 * brick[axis] + local[axis] for axis in range(3)]
+            rays.append(make_ray(number, origin, (1.0, 0.0, 0.0)))
+        else:
+            by, bz = rows[rng.randrange(len(rows))]
+            origin = (local[0], 4 * by + local[1], 4 * bz + local[2])
+            rays.append(make_ray(number, origin, (1.0, 0.0, 0.0)))
+    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=False)
+
+
+# Case: rays that start outside the volume take an issue slot and no macro. The first ray of
+# each partition is the only one that needs macros, so no step may be replayed.
+
+def case_outside():
+    rng = random.Random(1020)
+
+    # one brick in every 8-cell, all on slot 0, so every occupancy bit is set
+    entries = [EMPTY] * 4096
+    for bz in range(0, 16, 2):
+        for by in range(0, 16, 2):
+            for bx in range(0, 16, 2):
+                entries[model.brick_index(bx, by, bz)] = 0
+    data = []
+    for number in range(model.MAP_BEATS):
+        word = 0
+        for entry in range(32):
+            word |= entries[32 * number + entry] << (8 * entry)
+        data.append(word)
+    data.extend(brick_beats(uniform_brick(rng, 0x00, 0x30)))
+    fill = [(int(number == len(data) - 1), word) for number, word in enumerate(data)]
+
+    # four long rays through empty bricks, one for each partition
+    rays = []
+    for number in range(4):
+        origin = (0.5 + number, 4.5 + 8 * number, 0.5)
+        rays.append(make_ray(number, origin, (1.0, 0.0, 1.0)))
+
+    # outside origins in every direction and on every face
+    for number in range(4, 604):
+        axis = number % 3
+        origin = [rng.randrange(0, 4097) for _ in range(3)]
+        sign = [rng.randrange(2) for _ in range(3)]
+        if number % 2:
+            origin[axis] = rng.randrange(4096, 8192)
+            sign[axis] = 0
+        else:
+            origin[axis] = 0
+            sign[axis] = 1
+        magnitude = [rng.choice((4096, 5000, 9000, INACTIVE)) for _ in range(3)]
+        rays.append(raw_ray(number, tuple(origin), tuple(sign), tuple(magnitude)))
+    return dict(fill=fill, rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=True, replay_free=True)
+
+
+# Case: rays that only skip. Every 16-cell holds one brick, in its lowest 8-cell, and the rays
+# are drawn so that they never enter an occupied 8-cell, so no step needs a macro and no step
+# may be replayed. They are long enough that every lane fills.
+
+def case_skips():
+    rng = random.Random(1021)
+    scene = Scene()
+    for bz in range(0, 16, 4):
+        for by in range(0, 16, 4):
+            for bx in range(0, 16, 4):
+                scene.add((bx, by, bz), uniform_brick(rng, 0x40, 0xFF))
+    volume = model.load_fill(fill_stream(scene))
+    rays = []
+    while len(rays) < 900:
+        origin = [rng.uniform(0.0, 64.0) for _ in range(3)]
+        origin[rng.randrange(3)] = 0.0
+        direction = [rng.uniform(0.1, 1.0) for _ in range(3)]
+        word = make_ray(len(rays), origin, direction)
+        trace = model.Trace()
+        model.march(word, volume, model.Config(), trace)
+        if len(trace.steps) >= 14 and all(step.kind == model.SKIP for step in trace.steps):
+            rays.append(word)
+    return dict(fill=fill_stream(scene), rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=True,
+                replay_free=True)
+
+
 # Writing one case
 
 def write_lines(path, lines):
@@ -671,8 +943,8 @@ def write_case(name, case):
         model.RESULT_BEATS,
         estimate.tile_cycles if estimate else 0,
         LANES,
-        0,
-        0,
+        case.get("hold_depth", 0),
+        int(case.get("replay_free", False)),
     ]
 
     folder = CASES / name
@@ -735,6 +1007,11 @@ CASE_BUILDERS = [
     ("depth_long", case_depth_long),
     ("limit", case_limit),
     ("far", case_far),
+    ("balance", case_balance),
+    ("saturate", case_saturate),
+    ("cache", case_cache),
+    ("outside", case_outside),
+    ("skips", case_skips),
 ]
 
 

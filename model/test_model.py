@@ -261,6 +261,71 @@ def test_skips_match_plain_walk():
         assert sampled == flat_walk(volume, word)
 
 
+# Cases for the dispatch, the merge, the word cache and saturated boundaries
+
+def case_result(case):
+    return model.run_tile(case["fill"], case["rays"], case["depth"], case["config"])
+
+
+def test_balance_rays_are_alike():
+    result = case_result(cases.case_balance())
+    assert len(result.messages) == 4 * cases.LANES * 8
+    assert {len(trace.steps) for trace in result.traces} == {65}
+    assert {message.reason for message in result.messages} == {model.REASON_EXIT}
+
+
+def test_saturated_skips_stop_at_the_far_plane():
+    result = case_result(cases.case_saturate())
+    special = 16 * 12
+    for message, trace in zip(result.messages[:special], result.traces[:special]):
+        assert kinds(trace)[-1] == SKIP and len(trace.steps) <= 2
+        assert (message.hit, message.reason, message.t) == (0, model.REASON_FAR, T_INF)
+    assert all(message.reason == model.REASON_EXIT for message in result.messages[special:])
+
+
+def test_held_pixels_pair_a_far_and_a_near_hit():
+    result = case_result(cases.case_dup())
+    for group, pixel in enumerate(cases.HELD_PIXELS):
+        far, first, second, near = result.messages[4 * group:4 * group + 4]
+        assert pixel >= 512 and not pixel & 64
+        assert far.pixel == near.pixel == pixel and far.hit and near.hit and near.t < far.t
+        assert not first.hit and not second.hit and first.pixel < 512 and second.pixel < 512
+        assert min(len(trace.steps) for trace in result.traces[4 * group:4 * group + 4]) >= 10
+    assert (result.volume.errors, len(cases.HELD_PIXELS)) == (0, 8)
+
+
+def test_cache_rays_meet_a_dense_voxel_beside_each_crossing():
+    case = cases.case_cache()
+    volume = model.load_fill(case["fill"])
+    oblique = 0
+    for word in case["rays"]:
+        ray = model.unpack_ray(word)
+        if INACTIVE in ray.magnitude:
+            continue
+        trace = model.Trace()
+        message = model.march(word, volume, model.Config(), trace)
+        visited = {step.voxel for step in trace.steps if step.kind == SAMPLE}
+        axes = set()
+        for axis, stale in cases.cache_crossings(trace):
+            slot = volume.brick_map[model.brick_index(*cases.brick_of(stale))]
+            if volume.bricks[slot][cases.local_offset(stale)] >= 0x40 and stale not in visited:
+                axes.add(axis)
+        if not message.hit:
+            assert axes == {0, 1, 2}
+            oblique += 1
+    assert oblique >= 300
+
+
+def test_replay_free_cases_need_one_lane_at_most():
+    result = case_result(cases.case_outside())
+    assert all(len(trace.steps) >= 60 for trace in result.traces[:4])
+    assert all(kinds(trace) == [model.OUTSIDE] for trace in result.traces[4:])
+    result = case_result(cases.case_skips())
+    for trace in result.traces:
+        assert len(trace.steps) >= 14
+        assert all(step.kind == SKIP and step.bank < 0 and step.map_macro < 0 for step in trace.steps)
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
