@@ -183,9 +183,13 @@ check: $(PLACED)
 signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 	$(PYTHON) flow/vrc_top/bumps.py build/vrc_top/pdn.def -o $@
 
-signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml
+signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) --out build/signoff/vrc_top
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory gate-sims
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory flow-audit
 
 # The project's own checks of the routed levels
 include scripts/checks.mk
