@@ -11,7 +11,7 @@ shown. R1 to R8 are the serious findings of the first reading and M1 to M12
 its minor ones. A second reading of the revised plan gave C1 to C6. The fixes
 are in *Rosebay-VRC specification* and *Rosebay-VRC interface*.
 
-A state stays planned until the run named beside it has passed.
+A state stays planned until the run named beside it has run, and open while that run fails.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ A state stays planned until the run named beside it has passed.
        bank read. Samples are counted apart from skips, lookups and replays.
      - ``+test=workload``, dense-march window at 4 x ``NUM_LANES`` samples a
        cycle, ``tile_cycles`` and ``tile_samples``
-     - planned
+     - passed (bench and sign-off goals, commit e9f7cec)
    * - R2
      - A 200-step ray dispatched last ended the tile at 4,253 cycles, and
        geometric ray lengths with a mean of 48 gave 3,906 to 4,368.
@@ -53,7 +53,7 @@ A state stays planned until the run named beside it has passed.
      - Partitions of about 210 x 125 um, a 60 um spine and an outline of about
        430 x 310 um, corrected from the first synthesis
      - floorplan check, each placed partition at 62% at first placement
-     - planned
+     - passed (floorplan check, commit b2667b6)
    * - R4
      - With fill always valid, the next tile's map and brick beats arrived
        while the current tile still marched, and the map writes took the port
@@ -107,7 +107,7 @@ A state stays planned until the run named beside it has passed.
        per bump.
      - early IR run of the top with each bump as a source and the dense-march
        activity, and the partition's IR run
-     - planned
+     - open: the partition passes (0.13%), the top reads 2.39% against 1.9% (sign-off IR runs, commit e9f7cec)
    * - M1
      - The frame of the opaque depth was not defined, so a hit and a depth
        could not be compared.
@@ -155,7 +155,7 @@ A state stays planned until the run named beside it has passed.
      - minor
      - Power and IR drop are taken over the dense-march window.
      - IR runs between ``dense_start_ns`` and ``dense_end_ns``
-     - planned
+     - passed (sign-off IR runs, commit e9f7cec)
    * - M7
      - Fill and march of one partition do not overlap, so a throughput over
        the whole tile could not reach the stated rate.
@@ -170,33 +170,33 @@ A state stays planned until the run named beside it has passed.
      - minor
      - The clock runs along the spine on M6.
      - floorplan check of routing layers, clock tree report of the top
-     - planned
+     - passed (floorplan check and top clock report, commit b2667b6)
    * - M9
      - Shift on the ``clk`` pin does not move the ``tck`` flops.
      - minor
      - The ``tck`` flops are left out of the chains.
      - scan shift simulation through all chains on the final netlist
-     - planned
+     - passed (scan shift simulation, commit b2667b6)
    * - M10
      - The 480 um trunk alone takes about 250 ps of the 650 ps insertion.
      - minor
      - A partition's tree is held to 350 ps.
      - insertion and skew in the sign-off timing of the partition and the top
-     - planned
+     - passed (flat clock check, commit b2667b6, and sign-off clocks)
    * - M11
      - Fill, APB, TAP and scan pins sit far from the spine logic they feed.
      - minor
      - They are registered first in the spine, with repeaters in the
        channels. Fill then has about 490 ps for about 150 um.
      - port budgets at sign-off of the top
-     - planned
+     - passed (sign-off timing of the top, commit e9f7cec)
    * - M12
      - Adding 4 mW to each 256x64 would count the power in its Liberty twice.
      - minor
      - The Liberty already charges about 2.8 mW, so 1.2 mW is added to each
        256x64.
      - power report of the IR runs
-     - planned
+     - passed (sign-off power reports, commit e9f7cec)
    * - C1
      - With ``tck`` stopped, ``trst_n`` could not reset a TAP built from
        synchronous-reset flops, so ``test_mode`` could stay 1.
