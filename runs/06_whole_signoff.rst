@@ -15,8 +15,9 @@ each partition's own power, 66 mW from its run, so the top's total rose from
 down against 12.0 mV allowed, while the top's own cells see about 2.2 mV on
 average. That run failed ``ir`` and ``record`` (the power figure moved) and
 passed everything else. The drop is listed in ``signoff/pending``; its cause
-inside the grid is not yet found. The run that records the new figures is the
-last one of this record.
+inside the grid is not yet found. The third run (commit ``7d2a43e``, ``--record``)
+ends in SIGNOFF OPEN: 28 checks pass, ``ir`` is open, and the new figures are
+in ``runs/signoff.csv``.
 
 Excerpts of the partition's report::
 

@@ -29,7 +29,7 @@ vrc_top,exceptions,38
 vrc_top,hold_slack_ns,0.006558
 vrc_top,max_delays_ns,10.952
 vrc_top,period_ns,0.952
-vrc_top,power_mw,35.5045
+vrc_top,power_mw,299.782
 vrc_top,setup_slack_ns,0.074682
 vrc_top,synth_cells,26080
 vrc_top,tile_lane_cycles,14559
