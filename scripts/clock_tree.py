@@ -127,7 +127,33 @@ def check_insertion(report, session, registers):
         report.note(f"{label}/sram_clock_pins",
                     f"{len(srams)} pins {min(sram_values):.1f} to {max(sram_values):.1f} ps, {mean - max(sram_values):.1f} to"
                     f" {mean - min(sram_values):.1f} ps ahead of the register mean; skew with them {max(values + sram_values) - min(values + sram_values):.1f} ps")
+        with_srams = values + sram_values
+        report.note(f"{label}/skew_with_srams",
+                    f"{len(values)} flops and latches and {len(srams)} SRAM clock pins {min(with_srams):.1f} to {max(with_srams):.1f} ps,"
+                    f" skew {max(with_srams) - min(with_srams):.1f} ps; not judged, since the SRAM pins lead on purpose")
+        check_sram_lead(report, session.name, sequential, srams)
     return top_share, skew, latest
+
+
+def level_of(pin):
+    return next((partition for partition in PARTITIONS if pin.startswith(partition + "/")), "top")
+
+
+def check_sram_lead(report, name, sequential, srams):
+    """Note how far the SRAM clock pins of each level lead the flops and latches of that level,
+    which is the level whose clock tree hung them."""
+    for level in [*PARTITIONS, "top"]:
+        registers = [value for pin, value in sequential if level_of(pin) == level]
+        macros = [value for pin, value in srams if level_of(pin) == level]
+        if not macros:
+            continue
+        if not registers:
+            raise Unreadable(f"{name}: SRAM clock pins in {level} but no flop or latch to compare them with")
+        mean, earliest = sum(registers) / len(registers), min(registers)
+        report.note(f"clock/{name}/sram_lead/{level}",
+                    f"{len(macros)} SRAM clock pins at {min(macros):.1f} to {max(macros):.1f} ps lead the {len(registers)} flops and latches"
+                    f" of {level} by {mean - max(macros):.1f} to {mean - min(macros):.1f} ps against their mean ({mean:.1f})"
+                    f" and by {earliest - max(macros):.1f} to {earliest - min(macros):.1f} ps against the earliest ({earliest:.1f})")
 
 
 def check_slews(report, session, slews, limits):

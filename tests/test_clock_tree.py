@@ -50,6 +50,21 @@ def test_clock_within_budgets_passes(tmp_path):
     assert run.returncode == 0
     assert "PASS  clock/func_SS/skew: 11 flops and latches" in run.stdout
     assert "PASS  clock/func_SS/slew/clk: 2 pins" in run.stdout
+    assert ("NOTE  clock/func_SS/skew_with_srams: 11 flops and latches and 4 SRAM clock pins 440.0 to 600.0 ps, skew 160.0 ps"
+            in run.stdout)
+    assert ("NOTE  clock/func_SS/sram_lead/u_part2: 1 SRAM clock pins at 440.0 to 440.0 ps lead the 2 flops and latches of u_part2"
+            " by 120.0 to 120.0 ps against their mean (560.0) and by 100.0 to 100.0 ps against the earliest (540.0)" in run.stdout)
+    assert "sram_lead/top" not in run.stdout
+
+
+def test_sram_without_registers_fails(tmp_path):
+    print("judging a tree whose top holds an SRAM but no flop or latch to measure its lead against")
+    lines = [f"{partition}/u_a/CLK SDFHx1_ASAP7_75t_R flop clk 540.00 1016.00" for partition in PARTITIONS]
+    lines += ["u_ram/clk fakeram7_256x32 sram clk 480.00 956.00"]
+    clock_session(tmp_path, "func_SS", register_lines=lines)
+    run = judge(tmp_path, constraints(tmp_path / "clocks.sdc"), "--modes", "func", "--corners", "SS")
+    assert run.returncode == 1
+    assert "FAIL  clock/func_SS/read: func_SS: SRAM clock pins in top but no flop or latch to compare them with" in run.stdout
 
 
 def test_clock_over_budgets_fails(tmp_path):
