@@ -724,10 +724,52 @@ about 245 ps at SS.
 The top's registers hang on the same H and are balanced to the partitions'
 insertion delay, taken from their timing views. The planned insertion at SS is
 about 250 ps in the top and at most 350 ps in a partition, against the 650 ps
-limit, and the skew is at most 120 ps over all registers of the block. Capture
-mode uses the same tree. Clock gates sit at the level of a lane, a ray table
-entry or a wide datapath register, not at single flops, so the gated and free
-branches stay few.
+limit, and the skew is at most 120 ps over all flops and latches of the block.
+Capture mode uses the same tree. Clock gates sit at the level of a lane, a ray
+table entry or a wide datapath register, not at single flops, so the gated and
+free branches stay few.
+
+The SRAM clock pins are clocked ahead of the registers on purpose. An SRAM clock
+pin loads the tree as much as about 60 registers (25 fF), and its inputs need
+about 50 ps of hold. Each level therefore builds its tree without the SRAMs and
+then drives each SRAM clock pin from a buffer of its own beside the pin, taken
+from the branch that arrives nearest 60 ps (SS) before the mean of that level's
+registers, with wire length counted against the branch. The early clock removes
+most of the hold buffers on the SRAM inputs and gives the read path more of the
+cycle. Paths into the SRAM inputs lose the same time and still meet setup.
+Because the lead is deliberate, the 120 ps skew limit is checked over flops and
+latches, and the SRAM clock pins are measured apart. The insertion limit counts
+every clock pin, the SRAMs included.
+
+The table gives the clock at SS in functional mode, from flat timing of the
+routed block with the partition layout of commit ``6d9fc34`` and the top layout
+of commit ``2ddb790`` (``make clock-check``). The lead is taken against the
+flops and latches of the SRAM's own level. The branches near the partition's
+SRAMs arrive earlier than the aim, so the partition's lead is larger than
+60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Figure
+     - Pins counted
+     - Measured
+   * - Insertion, latest pin
+     - 74,672 flops and latches and 56 SRAM clock pins
+     - 564.2 ps
+   * - Skew
+     - 74,672 flops and latches
+     - 70.0 ps (494.2 to 564.2 ps)
+   * - Skew with the SRAMs
+     - 74,672 flops and latches and 56 SRAM clock pins
+     - 152.5 ps (411.7 to 564.2 ps)
+   * - SRAM lead in a partition
+     - 12 SRAM clock pins against the partition's 16,766 flops and latches
+     - 85.9 to 110.6 ps before their mean, 57.9 to 82.5 ps before the earliest
+   * - SRAM lead in the top
+     - 8 SRAM clock pins against the top's 7,608 flops and latches
+     - 40.7 to 67.8 ps before their mean, 20.9 to 48.0 ps before the earliest
 
 The port budgets assume that the neighbouring units' clocks arrive with the same
 insertion delay as this block's port registers. That is why the neighbouring

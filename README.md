@@ -34,7 +34,7 @@ the runs of commit `ab652db`, unless a row names another run.
 | Setup at SS, every mode | no negative slack | partition +38.8 ps, top +70.2 ps (sign-off); flat +34.2 ps | met |
 | Hold at FF, every mode | no negative slack | partition +4.9 ps, top +7.7 ps (sign-off); flat +4.7 ps | met |
 | Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 247.9 to 248.3 ps at the partition pins; 163.7 to 308.3 ps in a partition; latest register 564.2 ps | met (flat check) |
-| Clock skew | 120 ps over every register | 70.0 ps over 74,672 flops and latches | met (flat check) |
+| Clock skew | 120 ps across the block | 70.0 ps over 74,672 flops and latches; 152.5 ps with the 56 SRAM clock pins, which lead on purpose (specification, Clock tree) | met over flops and latches (flat check) |
 | SLVT share | at most 28% | 9.8% partition, 7.8% top, 9.5% in all (cells) | met |
 | Scan chains | at most 400 flops, within 5% | 48 x 348-349 a partition, 214 chains of 348-355 at the top; all 214 shift in the netlist simulation | met |
 | IR drop | 0.5% partition, 1.9% top | partition 0.128% VDD, 0.118% VSS; top 1.38% VDD, 1.48% VSS with the partitions' 66 mW each | met |
