@@ -1,0 +1,15 @@
+# Table of runs, a row for each run record and level. Rows up to the top's row of record 06 are typed in from the run records (runs 03 and 05 ran no layout); from the partition's row of record 06 on, every row is written by scripts/run_row.py from the level's build folder.
+# A blank field does not apply at the stage reached, and "not recorded" marks a figure that the record does not give. Slacks are the worst over the modes, setup at SS and hold at FF.
+record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,router_drc,die_area_um2,design_area_um2,utilization_pct,cells,note
+01,vrc_part,7942e7a,synth,,,,,,,,,74073,four lanes
+01,vrc_top,7942e7a,synth,,,,,,,,,26446,four lanes
+01,vrc_part,not recorded,synth,,,,,,,,,58633,three lanes
+01,vrc_top,not recorded,synth,,,,,,,,,26092,three lanes
+02,vrc_part,8e631bb,place,-80.4,not recorded,,,,not recorded,18096,63,not recorded,worst path to scan_out; 218.9 x 131.5 um at first placement
+02,vrc_top,8e631bb,place,32.0,0.0,,,,146430.0,not recorded,not recorded,not recorded,die 450.0 x 325.4 um
+02,vrc_part,258e7a1,gds,34.2,0.0,4.7,0,0,not recorded,not recorded,not recorded,68642,SLVT 9.8%
+02,vrc_top,258e7a1,gds,44.7,0.0,1.5,0,0,not recorded,not recorded,not recorded,31637,SLVT 10.9%; ports without buffers
+04,vrc_top,85dab0d,final,61.6,0.0,6.6,0,0,not recorded,not recorded,not recorded,34071,worst setup in capture; SLVT 7.9%
+06,vrc_top,6d9fc34,gds,85.5,0.0,6.6,not recorded,not recorded,146521,not recorded,not recorded,not recorded,setup of func only; sign-off setup +74.7 and hold +6.6 ps
+06,vrc_part,6d9fc34,gds,34.2,0.0,4.7,0,0,28815.9,18659,65,68642,"layout of run 02, every stage up to date; scripts/run_row.py; timing of final"
+07,vrc_top,2ddb790,gds,72.8,0.0,7.8,0,0,146521.4,123439,85,33245,rebuilt from the power grid stage; scripts/run_row.py; timing of final
