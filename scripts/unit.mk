@@ -1,4 +1,4 @@
-# Unit benches of the crossbar and the TAP
+# Unit benches of the crossbar, the TAP and the skid buffer
 
 UNIT_THREADS ?= 4
 

@@ -28,6 +28,7 @@ def stand_in(tmp_path, path, old, new, count=1):
 def test_benches_pass(tmp_path):
     assert unit_sim.run_bench("xbar", simulator(), tmp_path)
     assert unit_sim.run_bench("tap", simulator(), tmp_path)
+    assert unit_sim.run_bench("skid", simulator(), tmp_path)
 
 
 def test_xbar_lanes_that_cancel_each_other(tmp_path):
@@ -52,6 +53,21 @@ def test_tap_with_synchronous_reset(tmp_path):
     replace = stand_in(tmp_path, "rtl/vrc_tap.sv", "always_ff @(posedge tck or negedge trst_n)",
                        "always_ff @(posedge tck)", count=3)
     assert not unit_sim.run_bench("tap", simulator(), tmp_path, replace)
+
+
+def test_skid_ready_with_spare_entry_full(tmp_path):
+    # Ready after a cycle without a transfer no longer waits for the spare entry to drain
+    replace = stand_in(tmp_path, "rtl/vrc_skid_buffer.sv",
+                       "assign ready_idle = enable & !(closed & !reopen) & !(spare_valid & !head_load);",
+                       "assign ready_idle = enable & !(closed & !reopen);")
+    assert not unit_sim.run_bench("skid", simulator(), tmp_path, replace)
+
+
+def test_skid_survivor_term_is_never_needed(tmp_path):
+    # The mutant that drops !spare_valid from ready_taken reaches the same states and passes
+    replace = stand_in(tmp_path, "rtl/vrc_skid_buffer.sv",
+                       "!in_close & head_load & !spare_valid;", "!in_close & head_load;")
+    assert unit_sim.run_bench("skid", simulator(), tmp_path, replace)
 
 
 def test_missing_simulator_fails(tmp_path):
