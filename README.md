@@ -20,7 +20,7 @@ reason from a report, a review or a failing test.
 `ab652db` end in SIGNOFF PASS, with their figures recorded in `runs/signoff.csv` (run 07 in
 `runs/`). Release runs (`--release`) of both levels on commit `e959ed9` pass as well. The top's IR drop, open until then, was mended by M7 strap pairs over each partition's
 centre line, where the drop analysis feeds the partition's power (run 07).
-Each layout run of each level has a row in `runs/runs.csv` (stage reached, slack, overflow, router
+Each flow run of each level has a row in `runs/runs.csv` (stage reached, slack, overflow, router
 DRC and area), which `python3 scripts/run_row.py build/LEVEL --record NN --append runs/runs.csv`
 extends after a run.
 The figures below come from the layouts of commits `6d9fc34` (partition) and `2ddb790` (top) and
