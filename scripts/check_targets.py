@@ -9,7 +9,7 @@ from pathlib import Path
 
 # Targets from the specification's floorplan and production test sections
 PART_UTILIZATION_PCT = 62.0
-UTILIZATION_TOLERANCE_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_CHANNEL_UM = 12.0
 MAX_CHAIN_FLOPS = 400
 CHAIN_SPREAD = 0.05

@@ -101,3 +101,24 @@ def test_routing_layers_by_level(tmp_path):
     (common / "setup.tcl").write_text("set_routing_layers -signal M2-$unknown\n")
     with pytest.raises(check_targets.Unreadable):
         check_targets.routing_settings(tmp_path, "vrc_part")
+
+
+class Outline:
+    """A placed partition reduced to its core and one block of cell area"""
+
+    def __init__(self, width, height, area):
+        self.width, self.height = width, height
+        self.components = {"cells": {"macro": "cells"}}
+        self.macros = {"cells": (area, 1.0)}
+
+    def core(self, macros):
+        return 0.0, 0.0, self.width, self.height
+
+
+@pytest.mark.parametrize("width, height, good", [(218.7, 130.68, False), (222.264, 132.3, True)])
+def test_utilization_within_one_point(width, height, good):
+    print(f"checking 18231 um2 of cells and SRAMs in a {width} x {height} um core")
+    outline = Outline(width, height, 18231.0)
+    report = check_targets.Report()
+    check_targets.check_utilization(report, "vrc_part", outline, outline.macros)
+    assert (report.passed, report.failed) == ((1, 0) if good else (0, 1))

@@ -7,8 +7,10 @@ source $flow_dir/common/scan.tcl
 load_netlist
 set block [ord::get_db_block]
 
-# Size the core from the netlist: cells, their scan twins and the SRAMs at the target
-# utilization, with the planned 210 x 125 um aspect.
+# Size the core so that first placement reads the target utilization, with the planned
+# 210 x 125 um aspect. Placement adds taps, a buffer at each port and repair buffers to the
+# netlist's cells, scan twins and SRAMs. Taps come about four to a row here, and repair added
+# 3.7% of the cell area at the first placement of the 63.9% outline.
 set target_utilization 0.62
 if {[info exists ::env(UTILIZATION)]} {
   set target_utilization $::env(UTILIZATION)
@@ -26,13 +28,34 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [scan_area_increase]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
+
+# Count the port buffers and estimate taps and repair
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    incr ports
+  }
+}
+set port_area [expr {$ports * [master_area BUFx3_ASAP7_75t_R]}]
+set repair_area [expr {0.037 * ($cell_area + $scan_area)}]
+set taps_per_row 4
+set tap_area 0.0
 set site_width 0.054
 set row_height 0.270
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
+foreach pass {1 2} {
+  set core_area [expr {($cell_area + $scan_area + $macro_area + $port_area + $repair_area + $tap_area) / $target_utilization}]
+  set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
+  set tap_area [expr {$rows * $taps_per_row * [master_area TAPCELL_ASAP7_75t_R]}]
+}
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2, target %.0f%%" \
+puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2, target %.1f%%" \
   $cell_area $scan_area $macro_area [expr {100 * $target_utilization}]]
+puts [format "floorplan: allowed %.1f um2 for %d port buffers, %.1f um2 for repair, %.1f um2 for taps" \
+  $port_area $ports $repair_area $tap_area]
 
 # Leave a strip above the core for the pins so that no strap of the grid reaches them
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space {0 1.08 0 0}
@@ -96,6 +119,14 @@ close $report
 # Cut the rows out of the halos, then place taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [expr {$channel / 2 + 0.5}] -halo_width_y 2.16
+
+set placed_taps 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+    set placed_taps [expr {$placed_taps + [master_area TAPCELL_ASAP7_75t_R]}]
+  }
+}
+puts [format "floorplan: taps %.1f um2 against %.1f um2 allowed" $placed_taps $tap_area]
 
 set die [$block getDieArea]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, pin channels %.3f um" \

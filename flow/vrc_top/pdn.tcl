@@ -50,8 +50,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # VSS-VDD pairs 0.7 um apart, one pair astride its vertical centre line. Sign-off's drop
 # analysis feeds a partition's power into each M6 pin on that line, and from the core
 # grid's straps 5 to 6 um away the current ran along the 0.288 um pins at 1.3 ohm/um.
+# The offset puts the VSS strap of one pair 0.42 um short of the centre line.
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+set part_width [expr {double([[[ord::get_db] findMaster vrc_part] getWidth]) / $scale}]
+set pair_offset [format %.3f [expr {fmod($part_width / 2 - 0.42, 10.8)}]]
+puts "pdn: partition straps in pairs every 10.8 um from $pair_offset um"
 define_pdn_grid -name partition -macro -cells {vrc_part} -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.156 -pitch 10.8 -offset 0.93
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.156 -pitch 10.8 -offset $pair_offset
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 
