@@ -10,8 +10,8 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/vrc_part_ports.sdc
 
 # Scan ports
-# The chains end on lockup latches that open half a cycle late, and scan_out feeds only the
-# top's scan_out ports, which the tester reads while shifting alone; outside shift mode the
-# ports carry no timed data, as at the top.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester changes scan_in and strobes scan_out once a 10 ns shift cycle in every mode, and
+# these ports reach only the heads and tails of the chains. Bound their paths to the ten core
+# cycles that fit in a shift cycle, as at the top.
+set_max_delay 9520 -from [get_ports {scan_in[*]}]
+set_max_delay 9520 -to [get_ports {scan_out[*]}]

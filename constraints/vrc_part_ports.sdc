@@ -33,8 +33,10 @@ set_input_delay {*}$core -max $port_delay [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode}]
 
 # Rays
-set_input_delay {*}$core -max $port_delay [get_ports {ray_valid ray_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data[*]}]
+# ray_data[127] is reserved and never read, and a port with a delay and no load is an
+# unconstrained endpoint, so it takes no delay.
+set_input_delay {*}$core -max $port_delay [get_ports {ray_valid ray_data[126:0]}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data[126:0]}]
 set_output_delay {*}$core -max $port_delay [get_ports ray_credit]
 set_output_delay {*}$core -min 0 [get_ports ray_credit]
 

@@ -21,8 +21,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan ports
-# The tester drives scan_in and reads scan_out only while shifting, so outside shift mode
-# these ports carry no timed data. The partitions' views keep their scan arcs for shift mode,
-# so cut the ports here rather than through case analysis.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester changes scan_in and strobes scan_out once a 10 ns shift cycle in every mode, and
+# these ports reach only the heads and tails of the chains. Bound their paths to the ten core
+# cycles that fit in a shift cycle, with the shift mode's budgets, also where a chain starts or
+# ends in the pclk domain.
+set_max_delay 9520 -from [get_ports {scan_in[*]}]
+set_max_delay 9520 -to [get_ports {scan_out[*]}]

@@ -20,15 +20,26 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 set tap [at_mean_arrival tck]
 
+# Reserved input bits
+# The design never reads bits [31:24] of each depth word, ray_data[127], pwdata[31:24],
+# pstrb[3] or pprot. A port with a delay and no load is an unconstrained endpoint, so these
+# bits take no delay.
+
 # Rays, west edge
-set_input_delay {*}$core -max 380 [get_ports {ray_valid ray_last ray_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_last ray_data[*]}]
+set_input_delay {*}$core -max 380 [get_ports {ray_valid ray_last ray_data[126:0]}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_last ray_data[126:0]}]
 set_output_delay {*}$core -max 380 [get_ports ray_ready]
 set_output_delay {*}$core -min 0 [get_ports ray_ready]
 
 # Depth, west edge
-set_input_delay {*}$core -max 475 [get_ports {depth_valid depth_last depth_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {depth_valid depth_last depth_data[*]}]
+set depth_ports {depth_valid depth_last}
+foreach word {0 1 2 3 4 5 6 7} {
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend depth_ports "depth_data\[[expr {32 * $word + $bit}]\]"
+  }
+}
+set_input_delay {*}$core -max 475 [get_ports $depth_ports]
+set_input_delay {*}$core -min 0 [get_ports $depth_ports]
 set_output_delay {*}$core -max 475 [get_ports depth_ready]
 set_output_delay {*}$core -min 0 [get_ports depth_ready]
 
@@ -45,8 +56,8 @@ set_output_delay {*}$core -max 475 [get_ports {res_valid res_last res_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_last res_data[*]}]
 
 # APB, south edge
-set_input_delay {*}$apb -max 4000 [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}]
-set_input_delay {*}$apb -min 0 [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}]
+set_input_delay {*}$apb -max 4000 [get_ports {psel penable pwrite paddr[*] pwdata[23:0] pstrb[2:0]}]
+set_input_delay {*}$apb -min 0 [get_ports {psel penable pwrite paddr[*] pwdata[23:0] pstrb[2:0]}]
 set_output_delay {*}$apb -max 4000 [get_ports {prdata[*] pready pslverr irq}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata[*] pready pslverr irq}]
 

@@ -826,6 +826,19 @@ port. Clock gates take ``scan_en`` on their test enable, so all gated clocks
 run in shift. During shift and capture you hold ``rst_n`` and ``presetn``
 high.
 
+The scan ports are timed in every mode with the shift mode's budgets. Outside
+``shift`` their paths are bounded to ten core cycles (9.52 ns), the most that
+fit in a 10 ns shift cycle, and this bound is safe for two reasons. Each
+``scan_in`` port reaches only the scan input of its chain's first flop (through
+buffers, and at the top through the partition's ``scan_in`` pin), and in
+``func``, ``capture`` and ``mbist`` ``scan_en`` is low, so that flop takes its
+functional input and the value on ``scan_in`` reaches no register. Each
+``scan_out`` port is driven only by the lockup latch at its chain's tail, and
+the tester strobes it only while shifting, at least one shift cycle after the
+last capture edge, since ``scan_en`` must rise first. The chains end on lockup
+latches that open half a core cycle late, so ``scan_out`` could not meet a
+single core cycle.
+
 TAP
 ---
 
