@@ -13,6 +13,12 @@ Budgets are input and output delays against the clock named in the row. Each
 port meets a port register, and the only combinational paths from an input to an
 output are the raw resets that gate the ready outputs.
 
+Some input bits are reserved, and the block never reads them: bits [31:24] of
+each ``depth_data`` word, ``ray_data[127]``, ``pwdata[31:24]``, ``pstrb[3]``
+and ``pprot``. Each is left unconnected inside the block, so its value has no
+effect and it has no timing requirement. You can drive these bits to 0 or
+leave them at any value.
+
 Clock and reset
 ---------------
 
@@ -322,7 +328,9 @@ TAP and scan ports
      - 4 ns in shift
 
 There are 48 chains in each partition and 22 in the top, 214 in all (``C`` in
-the port declaration). ``scan_out`` is tied to 0 in the RTL and the chains are
+the port declaration). Outside shift the tester must still hold ``scan_in`` to
+the shift budget and strobe ``scan_out`` only while shifting
+(*Rosebay-VRC specification*, Scan). ``scan_out`` is tied to 0 in the RTL and the chains are
 stitched by the flow. ``vrc_top`` has one parameter, ``NUM_LANES``, which the
 testbench does not override.
 
@@ -653,7 +661,8 @@ APB registers
 The APB4 slave uses ``paddr[11:0]`` with 32-bit words. ``pstrb`` selects the
 bytes written in the RW registers. A W1C register clears each bit written as 1
 in an enabled byte lane, and its bits all lie in byte 0. ``pprot`` is ignored.
-Reserved bits read 0 and ignore writes.
+No register has a bit in byte 3, so ``pwdata[31:24]`` and ``pstrb[3]`` are not
+read. Reserved bits read 0 and ignore writes.
 
 An access to an address not in the table (including one with ``paddr[1:0]``
 not zero) completes with ``pslverr`` high, reads 0 and has no effect. A write to
