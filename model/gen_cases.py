@@ -912,6 +912,93 @@ def case_skips():
                 replay_free=True)
 
 
+# Case: lanes in step with each other, for the word cache. The bench offers a ray every seventh
+# cycle, so each partition takes rays 4 cycles x 7 apart, one into each lane, and the three lone rays
+# step in the same cycles, four steps apart. All march along x through rows of bricks. The first
+# ray starts on an odd voxel and reads a bank on even steps, the two others start on an even voxel
+# and read one on odd steps, so the reads never meet. A cached sample of the later rays needs no
+# bank (specification, Arbitration and replay), so no step may be replayed. The slots are
+# ordered so that a cached sample of each later ray lies in the bank that the first ray reads in
+# that cycle, so a lane that reads the bank of a cached sample is replayed.
+
+LOCKSTEP_SPACING = 7
+LOCKSTEP_STARTS = (0, 4, 8)
+
+
+def lockstep_requests(trace, volume, cached_reads):
+    # bank and map macro of each step; cached samples read their bank when asked to
+    steps = []
+    for step in trace.steps:
+        bank = step.bank
+        if cached_reads and step.kind == model.SAMPLE and bank < 0:
+            local = [value & 3 for value in step.voxel]
+            slot = volume.brick_map[model.brick_index(*brick_of(step.voxel))]
+            bank = model.subcube(*local) ^ model.slot_hash(slot)
+        steps.append((bank, step.map_macro))
+    return steps
+
+
+def lockstep_conflicts(traces, volume, cached_lane=None, starts=LOCKSTEP_STARTS):
+    # steps of the three lanes that need one macro in the same cycle
+    lanes = [lockstep_requests(trace, volume, lane == cached_lane) for lane, trace in enumerate(traces)]
+    conflicts = []
+    last = max(start + len(steps) for start, steps in zip(starts, lanes))
+    for number in range(last):
+        banks = []
+        maps = []
+        for start, steps in zip(starts, lanes):
+            if start <= number < start + len(steps):
+                bank, macro = steps[number - start]
+                if bank >= 0:
+                    banks.append(bank)
+                if macro >= 0:
+                    maps.append(macro)
+        if len(set(banks)) < len(banks) or len(set(maps)) < len(maps):
+            conflicts.append(number)
+    return conflicts
+
+
+def case_lockstep():
+    rng = random.Random(1028)
+    rows = [(2, 2), (6, 2), (10, 2)]
+    bricks = [(bx, by, bz) for by, bz in rows for bx in range(16)]
+    starts = [(1.5, 4 * rows[0][0] + 0.5, 4 * rows[0][1] + 0.5)]
+    starts += [(0.5, 4 * by + 0.5, 4 * bz + 0.5) for by, bz in rows[1:]]
+
+    # densities below the window, with a hit in the last brick of each row
+    scene = Scene()
+    for brick in bricks:
+        densities = uniform_brick(rng, 0x00, 0x30)
+        if brick[0] == 15:
+            densities[model.voxel_offset(2, 0, 0)] = 0x90 + brick[1]
+        scene.add(brick, densities)
+
+    # four copies of each ray, one for each partition
+    rays = []
+    for origin in starts:
+        for _ in range(4):
+            rays.append(axis_ray(len(rays), origin, 0, 0))
+
+    # shuffle the slots until only the cached reads of the later lanes meet the first lane
+    for _ in range(2000):
+        order = list(bricks)
+        rng.shuffle(order)
+        scene.slot_order = order
+        fill = fill_stream(scene)
+        volume = model.load_fill(fill)
+        traces = []
+        for origin in starts:
+            trace = model.Trace()
+            model.march(axis_ray(0, origin, 0, 0), volume, model.Config(), trace)
+            traces.append(trace)
+        if not lockstep_conflicts(traces, volume) and all(lockstep_conflicts(traces, volume, lane) for lane in (1, 2)):
+            break
+    else:
+        raise AssertionError("lockstep: no slot order separates the cached reads")
+    return dict(fill=fill, rays=rays, depth=depth_stream([T_INF] * model.PIXELS), config=model.Config(), timed=False,
+                replay_free=True, ray_spacing=LOCKSTEP_SPACING)
+
+
 # Case: rays of pixels 0 to 511 only. The bench holds the depth stream after beat 63 until the
 # tile has resolved, so the merge has nothing left to wait for while half of the depth is
 # missing. Every pixel from 512 on has an opaque depth of its own, which old buffer contents
@@ -1103,6 +1190,11 @@ def check_purpose(name, case, result):
         assert slots[model.brick_index(5, 0, 0)] == 0 and slots[model.brick_index(0, 0, 0)] == 1
         hit_bricks = {brick_of(message.voxel) for message in result.messages if message.hit}
         assert (5, 0, 0) in hit_bricks and (0, 0, 0) in hit_bricks
+    elif name == "lockstep":
+        traces = [result.traces[4 * lane] for lane in range(3)]
+        assert not lockstep_conflicts(traces, result.volume)
+        for lane in (1, 2):
+            assert lockstep_conflicts(traces, result.volume, lane)
     elif name in ("config_kept", "config_written"):
         others = [model.Config(), KEPT_CONFIG, WRITTEN_CONFIG,
                   model.Config(density_lo=case["config"].density_lo, density_hi=case["config"].density_hi)]
@@ -1151,6 +1243,7 @@ def write_case(name, case):
         LANES,
         case.get("hold_depth", 0),
         int(case.get("replay_free", False)),
+        case.get("ray_spacing", 0),
     ]
 
     folder = CASES / name
@@ -1223,6 +1316,7 @@ CASE_BUILDERS = [
     ("next_hits", case_next_hits),
     ("contend", case_contend),
     ("slot_order", case_slot_order),
+    ("lockstep", case_lockstep),
     ("config_kept", case_config_kept),
     ("config_written", case_config_written),
 ]

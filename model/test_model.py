@@ -327,6 +327,20 @@ def test_replay_free_cases_need_one_lane_at_most():
 
 
 
+def test_lockstep_lanes_meet_only_on_cached_reads():
+    result = case_result(cases.case_lockstep())
+    traces = [result.traces[4 * lane] for lane in range(3)]
+    for number, trace in enumerate(result.traces):
+        assert trace.steps == traces[number // 4].steps
+    assert all(len(trace.steps) >= 60 for trace in traces)
+    assert not cases.lockstep_conflicts(traces, result.volume)
+    assert cases.lockstep_conflicts(traces, result.volume, 1)
+    assert cases.lockstep_conflicts(traces, result.volume, 2)
+
+    # two lanes that start together on one ray meet at once
+    assert cases.lockstep_conflicts([traces[0], traces[0], traces[2]], result.volume, starts=(0, 0, 8))[0] == 0
+
+
 # Slots out of map order: slot 0 holds brick (5,0,0) and slot 1 brick (0,0,0), so each sub-cube of
 # slot 1 lies in bank q ^ 1, where a writer that took the slots in map order would put brick (0,0,0)'s
 def test_slot_order_case_stores_each_slot_by_its_own_hash():
