@@ -1,4 +1,4 @@
-# Unit benches of the crossbar, the TAP and the skid buffer
+# Unit benches of the crossbar, the TAP, the skid buffer and the result read-out
 
 UNIT_THREADS ?= 4
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the unit benches of the crossbar, the TAP and the skid buffer in the four-state simulator."""
+"""Run the unit benches of the crossbar, the TAP, the skid buffer and the result read-out."""
 
 import argparse
 import os
@@ -14,6 +14,8 @@ BENCHES = {
     "xbar": {"top": "vrc_xbar_tb", "files": ["rtl/vrc_xbar.sv", "tb/vrc_xbar_tb.sv"], "verdict": "XBAR"},
     "tap": {"top": "vrc_tap_tb", "files": ["rtl/vrc_sync.sv", "rtl/vrc_tap.sv", "tb/vrc_tap_tb.sv"], "verdict": "TAP"},
     "skid": {"top": "vrc_skid_tb", "files": ["rtl/vrc_skid_buffer.sv", "tb/vrc_skid_tb.sv"], "verdict": "SKID"},
+    "result": {"top": "vrc_result_tb", "files": ["rtl/vrc_head_fifo.sv", "rtl/vrc_result_out.sv", "tb/vrc_result_tb.sv"],
+               "verdict": "RESULT"},
 }
 
 

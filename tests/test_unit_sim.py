@@ -29,6 +29,7 @@ def test_benches_pass(tmp_path):
     assert unit_sim.run_bench("xbar", simulator(), tmp_path)
     assert unit_sim.run_bench("tap", simulator(), tmp_path)
     assert unit_sim.run_bench("skid", simulator(), tmp_path)
+    assert unit_sim.run_bench("result", simulator(), tmp_path)
 
 
 def test_xbar_lanes_that_cancel_each_other(tmp_path):
@@ -68,6 +69,13 @@ def test_skid_survivor_term_is_never_needed(tmp_path):
     replace = stand_in(tmp_path, "rtl/vrc_skid_buffer.sv",
                        "!in_close & head_load & !spare_valid;", "!in_close & head_load;")
     assert unit_sim.run_bench("skid", simulator(), tmp_path, replace)
+
+
+def test_result_last_flag_on_two_beats(tmp_path):
+    # Beats 254 and 255 both carry the last flag, so two tiles seem to end in consecutive cycles
+    replace = stand_in(tmp_path, "rtl/vrc_result_out.sv", "capture_last <= (read_addr == 8'd255);",
+                       "capture_last <= (read_addr[7:1] == 7'h7F);")
+    assert not unit_sim.run_bench("result", simulator(), tmp_path, replace)
 
 
 def test_missing_simulator_fails(tmp_path):
