@@ -912,14 +912,14 @@ def case_skips():
                 replay_free=True)
 
 
-# Case: lanes in step with each other, for the word cache. The bench offers a ray every seventh
-# cycle, so each partition takes rays 4 cycles x 7 apart, one into each lane, and the three lone rays
-# step in the same cycles, four steps apart. All march along x through rows of bricks. The first
-# ray starts on an odd voxel and reads a bank on even steps, the two others start on an even voxel
-# and read one on odd steps, so the reads never meet. A cached sample of the later rays needs no
-# bank (specification, Arbitration and replay), so no step may be replayed. The slots are
-# ordered so that a cached sample of each later ray lies in the bank that the first ray reads in
-# that cycle, so a lane that reads the bank of a cached sample is replayed.
+# Case: lanes in step, for the word cache. The bench offers a ray every seventh cycle, so each
+# partition takes one ray into each lane, 28 cycles apart, and the three lone rays step in the same
+# cycles, four steps apart. They march along x through rows of bricks. The first ray starts on an
+# odd voxel and reads its banks on even steps, and the others start on an even voxel and read theirs
+# on odd steps, in other banks and map macros. A cached sample needs no macro (*Rosebay-VRC
+# specification*, Arbitration and replay), so no step may be replayed. The slot order puts a cached
+# sample of each later ray in the bank that the first ray reads in that cycle, so a lane that reads
+# the bank for a cached sample as well is replayed.
 
 LOCKSTEP_SPACING = 7
 LOCKSTEP_STARTS = (0, 4, 8)
