@@ -895,6 +895,31 @@ first synthesis, so that placement starts at 62%. The macro row is
 8 x 16.72 + 4 x 8.36 = 167 um long and 42 um tall, which leaves about 43 um of
 the 210 um for the six shared pin channels and the macro halos.
 
+The floorplan sizes the core from the synthesized netlist. It counts what first
+placement holds: the cells, their scan twins, the SRAMs, a ``BUFx3`` at each of
+the 653 signal ports, four taps a row, and 3.7% of the cell area for the
+buffers that repair adds (what the first placement of the previous outline
+added). It keeps the planned 210 x 125 aspect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item at the floorplan
+     - Area (um2)
+   * - cells and scan twins
+     - 10,696.0
+   * - SRAMs
+     - 7,022.4
+   * - port buffers, repair and taps
+     - 510.1
+   * - total, at 62%
+     - 29,401
+
+The core is 222.264 x 132.300 um. With the 1.08 um pin strip above it the
+partition is 222.264 x 133.380 um, 29,646 um2 (1.67:1), within the 30,000 um2
+that the outline allows. First placement reads 61.8% (run 09).
+
 Outline
 -------
 
@@ -903,6 +928,10 @@ is two partitions and the spine, 2 x 125 + 60 = 310 um, and 430 / 310 is 1.39.
 The spine's height is set by the 42 um tall macros that stand in it (eight of
 them, 67 um of its length) and by the east-west buses, not by the area of the
 top's 35,000 cells. The cells add up to 4 x 65,000 + 35,000 = 295,000.
+
+Built from the 222.264 x 133.380 um partitions, with a 10.044 um channel, a
+60.210 um spine and a 1.08 um margin on every side, the outline is
+456.732 x 329.130 um, 150,324 um2 (1.39:1), within the 152,000 um2 allowed.
 
 On the west edge, 390 pins share the spine's 60 um, a pitch of about 0.15 um,
 which fits with one pin on every third track of M4 (48 nm) and M6 (64 nm). The
