@@ -184,10 +184,12 @@ signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 	$(PYTHON) flow/vrc_top/bumps.py build/vrc_top/pdn.def -o $@
 
 # Whole runs renew runs/signoff.csv, which you commit after a change that moves the figures.
+# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists
-	$(SIGNOFF) run signoff/vrc_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
-	$(SIGNOFF) run signoff/vrc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
+	$(SIGNOFF) run signoff/vrc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
+	$(SIGNOFF) run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory gate-sims
 	$(MAKE) --no-print-directory unit-sims
