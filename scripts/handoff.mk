@@ -1,0 +1,100 @@
+# Hand-off views
+# The Makefile includes this file and gives PYTHON, PNR and PNR_FLAGS. The views come from the
+# final databases and the sign-off runs as they stand under build/, which the hand-off never
+# rebuilds: run make signoff first.
+
+HANDOFF := build/handoff
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_THREADS ?= 4
+HANDOFF_LEVELS := vrc_part vrc_top
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_CORNERS := SS TT FF
+
+# The constraints are read back in OpenSTA, the timer that sign-off runs
+STA ?= sta
+HANDOFF_TIMER = $(STA) -no_init -no_splash -threads 1 -exit
+
+# The final databases, the sign-off runs and the folder whose constraints/ those runs read
+HANDOFF_BUILD ?= build
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SDC_ROOT ?= .
+
+.PHONY: handoff handoff-files handoff-sdc handoff-views handoff-test handoff-check handoff-manifest
+handoff-sdc handoff-views: THREADS = $(HANDOFF_THREADS)
+
+# Every view, checked against the sign-off runs
+handoff:
+	@$(MAKE) --no-print-directory handoff-files
+	@$(MAKE) --no-print-directory handoff-sdc
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-test
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# Layouts, netlists, wires and the partition's views, once the sign-off runs are seen to match
+handoff-files:
+	@rm -rf $(HANDOFF) $(HANDOFF_CHECK)
+	$(PYTHON) scripts/handoff_files.py collect --out $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF) \
+	  --sdc-root $(HANDOFF_SDC_ROOT)
+
+# One file for each level, mode and corner, with the port delays resolved from the registers
+# that the sign-off runs counted them from. The top's sessions read the partition's model of
+# their corner.
+handoff-sdc:
+	@mkdir -p $(HANDOFF)/logs
+	@label="$$(sed -n 's/^source //p' $(HANDOFF)/SOURCES)"; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$${level}_$${mode}_$$corner; log=$(HANDOFF)/logs/sdc_$$name.log; \
+	  part=; if [ $$level = vrc_top ]; then \
+	    part="PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib PART_LEF=$(HANDOFF)/vrc_part/vrc_part.lef"; fi; \
+	  echo "$$name: constraints"; \
+	  env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level DATABASE=$(HANDOFF_BUILD)/$$level/final.odb \
+	    SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef $$part SDC_ROOT=$(HANDOFF_SDC_ROOT) \
+	    REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$$level/timing/$$mode/$$corner/effective.sdc \
+	    SOURCE_LABEL="the final database of $$label" $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl > $$log 2>&1 || \
+	    { tail -n 20 $$log; echo "$$name: constraints failed, see $$log"; exit 1; }; \
+	done; done; done
+
+# The top's abstract, and its timing model of each corner in the functional mode
+handoff-views:
+	@mkdir -p $(HANDOFF)/logs
+	@for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF)/logs/views_vrc_top_$$corner.log; \
+	  lef=0; if [ $$corner = SS ]; then lef=1; fi; \
+	  echo "vrc_top: model at $$corner"; \
+	  env LEVEL=vrc_top CORNER=$$corner OUT=$(HANDOFF)/vrc_top DATABASE=$(HANDOFF_BUILD)/vrc_top/final.odb \
+	    SPEF=$(HANDOFF)/vrc_top/vrc_top_$$corner.spef PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib \
+	    PART_LEF=$(HANDOFF)/vrc_part/vrc_part.lef SDC=$(HANDOFF)/vrc_top/vrc_top_func_$$corner.sdc WRITE_LEF=$$lef \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_views.tcl > $$log 2>&1 || \
+	    { tail -n 20 $$log; echo "vrc_top: model at $$corner failed, see $$log"; exit 1; }; \
+	done
+
+# Scan chains in shift order and the TAP sequences
+handoff-test:
+	$(PYTHON) scripts/handoff_test.py --part-netlist $(HANDOFF)/vrc_part/vrc_part.v \
+	  --top-netlist $(HANDOFF)/vrc_top/vrc_top.v --out $(HANDOFF)
+
+# The netlist, wires and constraints of each mode read back in a fresh session, a thread each
+# and as many sessions at once as threads. A session that fails leaves its log and exit status
+# but no summary, so that the verdict fails.
+HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(level)_$(mode)_$(corner).status)))
+$(HANDOFF_CHECK)/%.status: FORCE
+	@mkdir -p $(@D)
+	@mode=$(filter $(HANDOFF_MODES),$(subst _, ,$*)); corner=$(filter $(HANDOFF_CORNERS),$(subst _, ,$*)); \
+	level=$(patsubst %_$(filter $(HANDOFF_MODES),$(subst _, ,$*))_$(filter $(HANDOFF_CORNERS),$(subst _, ,$*)),%,$*); \
+	part=; if [ $$level = vrc_top ]; then part="PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib"; fi; \
+	echo "$*: timing the hand-off"; \
+	env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/$$level/$$level.v \
+	  SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef SDC=$(HANDOFF)/$$level/$*.sdc $$part \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_CHECK)/$*.log 2>&1; \
+	echo $$? > $@
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_SESSIONS)
+	@{ $(PYTHON) scripts/handoff_check.py $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --sources $(HANDOFF)/SOURCES; \
+	  echo $$? > $(HANDOFF_CHECK)/verdict.status; } | tee $(HANDOFF_CHECK)/verdict.txt; exit $$(cat $(HANDOFF_CHECK)/verdict.status)
+
+# Sizes and digests of every file
+handoff-manifest:
+	$(PYTHON) scripts/handoff_files.py manifest --out $(HANDOFF)

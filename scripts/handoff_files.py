@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# Hand-off files taken from the final databases and the sign-off runs
+
+import argparse
+import hashlib
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+LEVELS = ["vrc_part", "vrc_top"]
+MODES = ["func", "shift", "capture", "mbist"]
+CORNERS = ["SS", "TT", "FF"]
+
+
+class HandoffError(Exception):
+    pass
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def need(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise HandoffError(f"{path} is missing or empty")
+    return path
+
+
+def signoff_report(signoff, level):
+    path = need(signoff / level / "report.json")
+    try:
+        report = json.loads(path.read_text())
+        return report, report["verdict"], report["inputs"]
+    except (ValueError, KeyError) as error:
+        raise HandoffError(f"{path} cannot be read: {error}")
+
+
+def same_inputs(level, inputs, files):
+    """Files whose content differs from what the sign-off run read, as 'name (why)'."""
+    differ = []
+    for name, path in files.items():
+        if name not in inputs:
+            differ.append(f"{name} (not an input of the run)")
+        elif digest(path) != inputs[name]:
+            differ.append(f"{name} (changed since the run)")
+    return differ
+
+
+def collect(args):
+    """Check that each sign-off run read the layouts and constraints at hand, then copy the
+    views that come from them."""
+    build, out, signoff = args.build, args.out, args.signoff
+    sources = []
+    for level in LEVELS:
+        say(f"{level}: checking the final database against the sign-off run in {signoff / level}")
+        report, verdict, inputs = signoff_report(signoff, level)
+        database = need(build / level / "final.odb")
+        netlist = need(build / level / "final.v")
+        if netlist.stat().st_mtime < database.stat().st_mtime:
+            raise HandoffError(f"{netlist} is older than {database}; write it with make netlists")
+        files = {f"build/{level}/final.def": need(build / level / "final.def"),
+                 f"build/{level}/final.gds": need(build / level / "final.gds")}
+        files.update({f"constraints/{level}_{mode}.sdc": need(args.sdc_root / "constraints" / f"{level}_{mode}.sdc") for mode in MODES})
+        if level == "vrc_top":
+            files["build/vrc_part/views/vrc_part.lef"] = need(build / "vrc_part/views/vrc_part.lef")
+            files.update({f"build/vrc_part/views/vrc_part_{corner}.lib": need(build / f"vrc_part/views/vrc_part_{corner}.lib") for corner in CORNERS})
+        differ = same_inputs(level, inputs, files)
+        if differ:
+            raise HandoffError(f"{level}: the sign-off run did not read these files as they are now: {', '.join(differ)}; "
+                               "run sign-off again before the hand-off")
+        sources.append(f"signoff {level} {verdict} {digest(signoff / level / 'report.json')}")
+
+        # Copy the layout, the netlist and the sign-off run's wires of each corner
+        folder = out / level
+        folder.mkdir(parents=True, exist_ok=True)
+        copies = [(files[f"build/{level}/final.gds"], folder / f"{level}.gds"), (netlist, folder / f"{level}.v")]
+        copies += [(need(signoff / level / "parasitics" / f"{corner}.spef"), folder / f"{level}_{corner}.spef") for corner in CORNERS]
+        if level == "vrc_part":
+            copies.append((build / "vrc_part/views/vrc_part.lef", folder / "vrc_part.lef"))
+            copies += [(build / f"vrc_part/views/vrc_part_{corner}.lib", folder / f"vrc_part_{corner}.lib") for corner in CORNERS]
+        for source, target in copies:
+            shutil.copy2(need(source), target.with_suffix(target.suffix + ".partial"))
+            target.with_suffix(target.suffix + ".partial").replace(target)
+            say(f"{level}: {target} from {source}")
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, cwd=ROOT).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True, cwd=ROOT).stdout.strip()
+    label = f"commit {commit or 'unknown'}{' with local changes' if dirty else ''}"
+    (out / "SOURCES").write_text(f"source {label}\n" + "".join(f"{line}\n" for line in sources))
+    say(f"hand-off sources: {label}")
+
+
+def manifest(args):
+    """Every hand-off file with its size and digest."""
+    sources = need(args.out / "SOURCES").read_text().splitlines()
+    files = sorted(path for path in args.out.rglob("*")
+                   if path.is_file() and path.name not in ("SOURCES", "MANIFEST") and path.relative_to(args.out).parts[0] != "logs")
+    lines = [*sources, ""]
+    for path in files:
+        lines.append(f"{path.stat().st_size:>12} {digest(path)} {path.relative_to(args.out)}")
+    (args.out / "MANIFEST").write_text("\n".join(lines) + "\n")
+    total = sum(path.stat().st_size for path in files)
+    say(f"hand-off: {len(files)} files, {total / 1e6:.1f} MB, listed in {args.out / 'MANIFEST'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Collect the hand-off files of both levels, or list them.")
+    parser.add_argument("step", choices=["collect", "manifest"])
+    parser.add_argument("--out", type=Path, default=ROOT / "build/handoff")
+    parser.add_argument("--build", type=Path, default=ROOT / "build")
+    parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff")
+    parser.add_argument("--sdc-root", type=Path, default=ROOT, help="the folder whose constraints/ the sign-off runs read")
+    args = parser.parse_args()
+    try:
+        collect(args) if args.step == "collect" else manifest(args)
+    except (HandoffError, OSError) as error:
+        say(f"hand-off: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
