@@ -14,7 +14,7 @@ LEVELS := vrc_part vrc_top
 MODES := func shift capture mbist
 PART_VIEWS := $(addprefix build/vrc_part/views/,vrc_part.lef vrc_part_SS.lib vrc_part_TT.lib vrc_part_FF.lib)
 
-.PHONY: all synth floorplan place flow views netlists gds pictures final bench model early check signoff ci clean FORCE
+.PHONY: all synth floorplan place flow views netlists gds pictures final bench model early check signoff handoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -201,6 +201,7 @@ include scripts/checks.mk
 include scripts/flow_audit.mk
 include scripts/gatesim.mk
 include scripts/unit.mk
+include scripts/handoff.mk
 
 # Continuous integration: every step runs, and the last line counts them. Coverage is
 # measured on the top's bench, which also runs every partition.
