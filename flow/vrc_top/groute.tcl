@@ -17,11 +17,13 @@ route_globally $stage
 # mended here only where it fails, as in the partition: a margin of 5 ps padded 1,200 ends
 # and the spine no longer routed. Slew and load are not repaired again here: that added
 # 6,900 buffers on the nets that cross the partitions, which no limit asked for, and the
-# spine then overflowed.
+# spine then overflowed. Setup is repaired by sizing alone: with buffering allowed, a run
+# whose partition views differed by two resized cells put 5,611 buffers in the spine, and
+# the detailed route did not converge. Sizing met setup where buffering was not needed.
 estimate_parasitics -global_routing
 report_modes ${stage}_routed 1
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffering
 repair_timing -hold -hold_margin -0.5
 detailed_placement
 global_connect
