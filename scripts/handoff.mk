@@ -28,8 +28,8 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-test
-	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-manifest
+	@$(MAKE) --no-print-directory handoff-check
 
 # Layouts, netlists, wires and the partition's views, once the sign-off runs are seen to match
 handoff-files:

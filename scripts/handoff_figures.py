@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# Figures of the integration notes, read from the hand-off views
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+LEVELS = ["vrc_part", "vrc_top"]
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift", "capture", "mbist"]
+
+
+class FigureError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise FigureError(f"cannot read {path}: {error}")
+
+
+def lef_figures(path):
+    """Outline, and the signal and supply pins by edge and layer, of a LEF abstract."""
+    text = read(path)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        raise FigureError(f"{path} gives no SIZE")
+    width, height = float(size[1]), float(size[2])
+    pins = defaultdict(Counter)
+    supplies = {}
+    obstructions = set()
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match[1], match[2]
+        use = re.search(r"USE\s+(\w+)", body)
+        layers = re.findall(r"LAYER\s+(\w+)", body)
+        rects = [tuple(map(float, rect)) for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+        if use and use[1] in ("POWER", "GROUND"):
+            supplies[name] = (use[1], sorted(set(layers)), len(rects))
+            continue
+        if not rects:
+            raise FigureError(f"{path}: pin {name} has no shape")
+        x0, y0, x1, y1 = rects[0]
+        gaps = {"W": x0, "E": width - x1, "S": y0, "N": height - y1}
+        edge = min(gaps, key=gaps.get)
+        pins[edge][layers[0] if layers else "?"] += 1
+    body = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    if body:
+        obstructions = sorted(set(re.findall(r"LAYER\s+(\w+)", body[1])))
+    return width, height, pins, supplies, obstructions
+
+
+def sdc_references(path):
+    found = {}
+    for match in re.finditer(r"^# (\S+) reaches (\S+), the register nearest its mean arrival, at ([\d.]+) \(early\) to ([\d.]+) \(late\)",
+                             read(path), re.M):
+        found[match[1]] = (match[2], float(match[3]), float(match[4]))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the figures of the integration notes from the hand-off views.")
+    parser.add_argument("folder", type=Path, nargs="?", default=ROOT / "build/handoff")
+    args = parser.parse_args()
+    folder = args.folder
+    try:
+        sources = read(folder / "SOURCES").splitlines()
+        print(f"hand-off in {folder}, built at {sources[0].removeprefix('source ')}")
+        for line in sources[1:]:
+            fields = line.split()
+            print(f"  sign-off run of {fields[1]}: {fields[2]}")
+
+        for level in LEVELS:
+            width, height, pins, supplies, obstructions = lef_figures(folder / level / f"{level}.lef")
+            print(f"{level}: outline {width:.3f} x {height:.3f} um, {width * height:.0f} um2, aspect {width / height:.2f}:1")
+            for edge in "NESW":
+                if pins[edge]:
+                    layers = ", ".join(f"{count} on {layer}" for layer, count in sorted(pins[edge].items()))
+                    print(f"  {edge} edge: {sum(pins[edge].values())} signal pins, {layers}")
+            for name, (use, layers, shapes) in sorted(supplies.items()):
+                print(f"  supply {name} ({use.lower()}): {shapes} shapes on {', '.join(layers)}")
+            print(f"  obstructions on {', '.join(obstructions) or 'no layer'}")
+
+        for level in LEVELS:
+            for corner in CORNERS:
+                references = sdc_references(folder / level / f"{level}_func_{corner}.sdc")
+                for clock, (pin, early, late) in sorted(references.items()):
+                    print(f"{level} func {corner}: {clock} port delays count from {pin}, {early:.1f} to {late:.1f} ps")
+
+        for level in LEVELS:
+            head = read(folder / level / f"{level}_scan_chains.txt").splitlines()
+            counts = next((line for line in head if line.startswith("chains ")), None)
+            if counts is None:
+                raise FigureError(f"{level}: the scan chain file gives no counts")
+            print(f"{level} scan: {counts}")
+        taps = read(folder / "vrc_top/vrc_top_tap_sequences.txt")
+        for match in re.finditer(r"^(sequence .*|  expect: .*)$", taps, re.M):
+            print(f"TAP {match[1].strip()}")
+
+        manifest = read(folder / "MANIFEST").splitlines()
+        total = 0
+        for line in manifest:
+            fields = line.split()
+            if len(fields) == 3 and fields[0].isdigit():
+                total += int(fields[0])
+                size = int(fields[0])
+                print(f"file {fields[2]} " + (f"{size / 1e6:.1f} MB" if size >= 1e6 else f"{size / 1e3:.1f} kB"))
+        print(f"files in all {total / 1e6:.1f} MB")
+    except (FigureError, IndexError) as error:
+        print(f"figures: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
