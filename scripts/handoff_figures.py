@@ -8,6 +8,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+from clock_tree import CLOCK, read_registers  # noqa: E402
+from flat_sessions import PARTITIONS, Session, Unreadable  # noqa: E402
 LEVELS = ["vrc_part", "vrc_top"]
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift", "capture", "mbist"]
@@ -65,6 +68,8 @@ def sdc_references(path):
 def main():
     parser = argparse.ArgumentParser(description="Print the figures of the integration notes from the hand-off views.")
     parser.add_argument("folder", type=Path, nargs="?", default=ROOT / "build/handoff")
+    parser.add_argument("--clock-sessions", type=Path, default=ROOT / "build/checks/clock_tree",
+                        help="the flat clock tree sessions of make own-checks, for insertion and skew at SS and FF")
     args = parser.parse_args()
     folder = args.folder
     try:
@@ -101,6 +106,19 @@ def main():
         for match in re.finditer(r"^(sequence .*|  expect: .*)$", taps, re.M):
             print(f"TAP {match[1].strip()}")
 
+        for corner in ("SS", "FF"):
+            session = Session(args.clock_sessions, f"func_{corner}")
+            registers = read_registers(args.clock_sessions / f"func_{corner}_registers.txt")
+            on_clock = [(pin, entry[1], entry[3]) for pin, entry in registers.items() if entry[2] == [CLOCK]]
+            sequential = [value for _, kind, value in on_clock if kind != "sram"]
+            srams = [value for _, kind, value in on_clock if kind == "sram"]
+            pins = [session.partition_clocks[f"{partition}/clk"] for partition in PARTITIONS]
+            mean = sum(sequential) / len(sequential)
+            print(f"clock {corner}: partition pins {min(pins):.1f} to {max(pins):.1f} ps, {len(sequential)} flops and latches "
+                  f"{min(sequential):.1f} to {max(sequential):.1f} ps (mean {mean:.1f}, skew {max(sequential) - min(sequential):.1f}), "
+                  f"{len(srams)} SRAM pins {min(srams):.1f} to {max(srams):.1f} ps, "
+                  f"skew with them {max(sequential + srams) - min(sequential + srams):.1f}")
+
         manifest = read(folder / "MANIFEST").splitlines()
         total = 0
         for line in manifest:
@@ -110,7 +128,7 @@ def main():
                 size = int(fields[0])
                 print(f"file {fields[2]} " + (f"{size / 1e6:.1f} MB" if size >= 1e6 else f"{size / 1e3:.1f} kB"))
         print(f"files in all {total / 1e6:.1f} MB")
-    except (FigureError, IndexError) as error:
+    except (FigureError, Unreadable, IndexError, KeyError, ValueError) as error:
         print(f"figures: {error}")
         return 1
     return 0
