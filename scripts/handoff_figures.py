@@ -2,6 +2,7 @@
 # Figures of the integration notes, read from the hand-off views
 
 import argparse
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -68,6 +69,8 @@ def sdc_references(path):
 def main():
     parser = argparse.ArgumentParser(description="Print the figures of the integration notes from the hand-off views.")
     parser.add_argument("folder", type=Path, nargs="?", default=ROOT / "build/handoff")
+    parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff")
+    parser.add_argument("--check", type=Path, default=ROOT / "build/handoff_check")
     parser.add_argument("--clock-sessions", type=Path, default=ROOT / "build/checks/clock_tree",
                         help="the flat clock tree sessions of make own-checks, for insertion and skew at SS and FF")
     args = parser.parse_args()
@@ -118,6 +121,22 @@ def main():
                   f"{min(sequential):.1f} to {max(sequential):.1f} ps (mean {mean:.1f}, skew {max(sequential) - min(sequential):.1f}), "
                   f"{len(srams)} SRAM pins {min(srams):.1f} to {max(srams):.1f} ps, "
                   f"skew with them {max(sequential + srams) - min(sequential + srams):.1f}")
+
+        for level in LEVELS:
+            checks = json.loads(read(args.signoff / level / "report.json"))["checks"]
+            for name in ("power", "ir"):
+                for item in checks[name]["items"]:
+                    if item["name"] == "total" or item["name"].startswith("drop/"):
+                        print(f"{level} {name} {item['name']}: {item['text']}")
+            for item in checks["drc"]["notes"] + checks["lvs"]["notes"]:
+                print(f"{level} layout note: {item}")
+        verdict = read(args.check / "verdict.txt").splitlines()
+        worst = max((abs(float(match[1])) for line in verdict if line.startswith("PASS")
+                     for match in [re.search(r"difference ([-+][\d.]+) ps", line)] if match), default=0.0)
+        print(f"hand-off check: {verdict[-1]}, largest passing difference {worst:.3f} ps")
+        for line in verdict:
+            if line.startswith("FAIL"):
+                print(f"  {line}")
 
         manifest = read(folder / "MANIFEST").splitlines()
         total = 0
