@@ -1,0 +1,408 @@
+=============================
+Rosebay-VRC integration notes
+=============================
+
+Rosebay-VRC (``vrc_top``) is a hard block of one shader engine. It contains four
+hardened partitions (``vrc_part``) around a central spine, 56 SRAM macros and the
+IEEE 1149.1 TAP that selects scan and memory BIST. You place it as one macro,
+feed it one core clock at its southwest corner, connect its supply pins on M9 to
+your bump grid and route its signal pins at the edges where they stand. The
+ports, word formats and registers are specified in *Rosebay-VRC interface*, and
+the function, clocking and resets in *Rosebay-VRC specification*.
+
+The figures in this guide come from the layouts signed off on commit ``ab652db``
+(partition layout of commit ``6d9fc34``, top layout of commit ``2ddb790``) and
+from the hand-off views built from them. When you receive a new hand-off,
+``python3 scripts/handoff_figures.py`` prints every figure that depends on the
+layout again from ``build/handoff``.
+
+Outline and placement
+=====================
+
+The block is a rectangle of 449.604 x 325.890 um (146,521 um2, aspect 1.38:1).
+The views are drawn in orientation R0, with the spine running west to east
+between the two rows of partitions. You can place the block mirrored where your
+floorplan needs it. The pins then move with their edges, the clock corner moves
+with the south and west edges, and you must keep the neighbouring units next to
+the edges that face them, because the port budgets assume short wires outside.
+
+Each partition is 218.700 x 131.760 um and has all of its 654 pins on its north
+edge (M5 in its own frame). The top places ``u_part2`` R0, ``u_part3`` MY,
+``u_part0`` MX and ``u_part1`` R180, so that every partition's pins face the
+spine. You need the partition's views only for a hierarchical flow that times or
+checks inside the block.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Edge
+     - Groups
+     - Pins
+     - Layers and place
+   * - W
+     - rays, depth
+     - 390
+     - 259 on M6 and 131 on M4, within the spine's height
+   * - N
+     - fill
+     - 259
+     - M7, middle of the edge
+   * - E
+     - results
+     - 259
+     - M6, within the spine's height
+   * - S
+     - APB, TAP, scan, ``clk``, ``rst_n``
+     - 527
+     - M7, middle of the edge, with ``clk`` and ``rst_n`` at its west end
+
+Routing layers and blockages
+----------------------------
+
+The partitions route signals on M2 to M6 and the top on M2 to M7, with clocks on
+M4 and above. The top crosses a partition only on M7, which runs vertically. M8
+and M9 carry power only. The abstract obstructs M1 to M9 over the whole outline,
+so you must not route over the block, and your wires reach its pins only at the
+edges.
+
+Power
+=====
+
+VDD and VSS bumps lie on a 50 um grid over the whole block and alternate in a
+checkerboard. The top's grid runs on M7 to M9 and meets the partitions' grids on
+M6. The abstract gives VDD and VSS as pins on M9, 86 shapes each, and your bumps
+must land on them in the same checkerboard, because the block's drop analysis fed
+the grid at those places. It takes each bump as an ideal source, so the drop in
+the package and bumps is yours to budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Dense-march power at SS
+     - estimate 0.6 A
+     - 299.8 mW, of which 66.1 mW in each partition
+   * - Static drop inside a partition
+     - 0.5% (3.2 mV)
+     - 0.128% VDD, 0.118% VSS
+   * - Static drop in the top
+     - 1.9% (12.0 mV)
+     - 1.38% VDD, 1.48% VSS
+
+The limit is 3% per rail at 1.25 times the dense-march power, which is 2.4% at
+that power. The levels share it because their drops add, 0.5% in a partition and
+1.9% in the top. The dense-march power is taken over the dense-march window of
+the workload run, in which every lane samples every cycle, so it is the block's
+peak. The top's analysis charges each partition's power at the partition's M6
+supply pins, and each partition's own analysis covers its current inside.
+
+Clock
+=====
+
+``clk`` enters at the west end of the south edge. The top carries it up to the
+spine and as a balanced H to the four partition clock pins, and the top's own
+registers hang on the same H. ``pclk`` and ``tck`` are asynchronous to ``clk``
+and to each other. In scan shift and capture the APB registers run on ``clk``
+through the test clock mux.
+
+The figures below are the insertion delay from the ``clk`` pin in functional
+mode, from flat timing of the whole block with extracted wires. The SRAM clock
+pins are clocked ahead of the registers on purpose, and they are given apart
+(*Rosebay-VRC specification*, Clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - SS
+     - FF
+   * - Partition clock pins
+     - 247.9 to 248.3 ps
+     - 176.6 to 177.0 ps
+   * - 74,672 flops and latches
+     - 494.2 to 564.2 ps (mean 524.7)
+     - 319.9 to 361.1 ps (mean 337.1)
+   * - Skew over flops and latches
+     - 70.0 ps
+     - 41.3 ps
+   * - 56 SRAM clock pins
+     - 411.7 to 503.8 ps
+     - 275.6 to 330.3 ps
+   * - Skew with the SRAM pins
+     - 152.5 ps
+     - 85.5 ps
+
+The limits are 650 ps of insertion and 120 ps of skew over the flops and latches
+at SS. The port budgets count from the mean arrival of ``clk`` at the block's
+registers, so a neighbouring engine that exchanges data with the block must see
+``clk`` at its port registers with the same insertion delay from the common
+point of your tree. Balance your tree so that the neighbours' port registers see
+``clk`` 524.7 ps (SS) and 337.1 ps (FF) after the block's ``clk`` pin does, or
+take the difference out of the port budgets below. The neighbouring engines
+share the 650 ps limit for the same reason.
+
+Port budgets
+============
+
+Each budget is the external delay on the port's own clock. For an input it is
+the time from the clock edge at the sending register to the arrival at the
+block's pin, and for an output the time from the block's pin to the edge at the
+receiving register, less its setup. Every port meets a register inside the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - Rays
+     - ``ray_valid``, ``ray_last``, ``ray_data``, ``ray_ready``
+     - ``clk``
+     - 380 ps
+   * - Depth
+     - ``depth_valid``, ``depth_last``, ``depth_data``, ``depth_ready``
+     - ``clk``
+     - 475 ps
+   * - Fill
+     - ``fill_valid``, ``fill_last``, ``fill_data``, ``fill_ready``
+     - ``clk``
+     - 430 ps
+   * - Results
+     - ``res_valid``, ``res_last``, ``res_data``, ``res_ready``
+     - ``clk``
+     - 475 ps
+   * - APB
+     - ``psel`` to ``irq``
+     - ``pclk``
+     - 4 ns
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo`` (``tdo`` on the falling edge)
+     - ``tck``
+     - 8 ns
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4 ns in shift
+
+For hold the constraints take a delay of 0 from the same clock arrival, so an
+input may change no earlier than the clock edge reaches the block's registers.
+Outside shift mode the scan ports carry no timed data, and the
+constraints cut them. The resets ``rst_n``, ``presetn`` and ``trst_n`` are
+asynchronous and bounded to one period of their own clock (half a ``tck``
+period for ``trst_n``), so that an assertion reaches every gated ready and every
+reset flop within that cycle.
+
+Resets
+======
+
+Each clock domain has its own asynchronous, active-low reset, which asserts at
+once and is released through a synchronizer inside the block. You can assert
+each alone, in any order and overlapping, and what each does alone is given in
+*Rosebay-VRC specification*, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Reset
+     - Minimum length
+     - Use
+   * - ``rst_n``
+     - 16 ``clk`` cycles (15.2 ns)
+     - Core and partitions. ``ray_ready``, ``fill_ready`` and ``depth_ready``
+       fall in the same cycle.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - APB registers. ``pready`` falls at once.
+   * - ``trst_n``
+     - 1 ns, with no ``tck`` edge needed
+     - TAP, ``test_mode`` and ``bist_run``
+
+At power-up you assert all three. After ``rst_n`` is released the core fetches
+its configuration from the APB side, and the ready outputs stay low until it has
+arrived. After you leave ``SCAN_MODE`` you apply all three resets. During scan
+shift and capture you hold ``rst_n`` and ``presetn`` high.
+
+Test
+====
+
+TAP
+---
+
+The TAP has a 4-bit instruction register. ``tdo`` changes on the falling edge
+of ``tck``, and data registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 16 52
+
+   * - Code
+     - Instruction
+     - Register
+     - Effect
+   * - ``4'h1``
+     - ``IDCODE``
+     - 32 bits
+     - Reset instruction, captures ``32'h05643001``
+   * - ``4'h2``
+     - ``SCAN_MODE``
+     - bypass
+     - ``test_mode`` is 1 while this is the instruction
+   * - ``4'h3``
+     - ``MBIST_RUN``
+     - bypass
+     - ``bist_run`` is 1 while this is the instruction
+   * - ``4'h4``
+     - ``MBIST_STATUS``
+     - 57 bits
+     - Done and one fail bit for each macro
+   * - other
+     - ``BYPASS``
+     - 1 bit
+     - Captures 0
+
+``vrc_top_tap_sequences.txt`` in the hand-off gives both sequences below tck
+cycle by tck cycle, with ``tms``, ``tdi`` and the controller state.
+
+Scan
+----
+
+The block has 214 chains: 48 in each partition behind ``scan_in[0]`` to
+``scan_in[191]`` (``u_part0`` first, 48 chains each), and 22 in the top behind
+``scan_in[192]`` to ``scan_in[213]``. Each chain ends on the ``scan_out`` bit of
+the same number. They hold 74,679 flops and 195 lockup latches in chains of 348
+to 355 flops, so each pattern takes 355 shift cycles. The scan flops keep only
+their inverted output, so a chain inverts at every flop. The chain file
+``vrc_top_scan_chains.txt`` lists every flop and latch in shift order with its
+clock, its active edge and the polarity of the bit it holds, and
+``vrc_part_scan_chains.txt`` does the same inside one partition.
+
+To test with scan you proceed as follows:
+
+1. Reset the TAP and load ``SCAN_MODE`` (16 ``tck`` cycles), then stop ``tck``.
+   ``test_mode`` reaches ``clk`` through a two-flop synchronizer.
+2. For each pattern, raise ``scan_en`` and shift 355 cycles at 10 ns (100 MHz)
+   on ``clk``. ``scan_en``, ``scan_in`` and ``scan_out`` have 4 ns each in shift.
+3. Lower ``scan_en`` and wait one shift period, so that it settles at every scan
+   flop and clock gate, then give the launch and capture pulses 0.952 ns apart.
+   These broadside pairs are timed in the capture mode, with ``scan_en`` low.
+4. Raise ``scan_en`` again. The next load shifts the captured state out.
+
+The reset synchronizers, the test mode synchronizer and all ``tck`` flops are
+outside the chains. Select and leave ``SCAN_MODE`` only while the block is idle,
+because the test clock mux is not glitch-free.
+
+Memory BIST
+-----------
+
+Each of the five engines runs March C- on its macros in parallel at ``clk``. You
+load ``MBIST_RUN`` and wait in Run-Test/Idle, then load ``MBIST_STATUS`` and
+shift out its 57 bits. Bit 0 is done, and bits 1 to 56 are the fail bits, whose
+order is given in *Rosebay-VRC interface*, TAP. A pass reads done 1 and every
+fail bit 0.
+
+In simulation of the final netlists the engines finish 2,590 ``clk`` cycles
+after ``MBIST_RUN`` takes effect (2.47 us at 1.05 GHz), against a limit of
+50,000. The sequence waits 148 ``tck`` cycles in Run-Test/Idle, 20% beyond that,
+and takes 236 ``tck`` cycles (4.72 us) from the TAP reset to the last status
+bit. Loading another instruction drops ``bist_run`` and stops an unfinished
+run, which then reports done as 0. Apply ``rst_n`` before functional use.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views into ``build/handoff`` from the final
+databases and the sign-off runs of both levels. It never rebuilds a layout, so
+you run ``make signoff`` first. It refuses to start when a sign-off run did not
+read the layouts, views and mode constraints as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content and origin
+   * - ``LEVEL.gds``
+     - The final layout with the cells merged, as sign-off reads it. The SRAMs
+       are black boxes with their LEF pins, and the top holds the partition's
+       layout.
+   * - ``LEVEL.lef``
+     - Abstract with outline, signal pins, supply pins and obstructions,
+       written from the final database
+   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - Timing models, each written in a session with one corner loaded and
+       without the ports' driving cell. The top's are in the functional mode.
+   * - ``LEVEL.v``
+     - The final netlist, without supply pins
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - The sign-off run's extraction of the final layout
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``capture``, ``mbist``)
+       at each corner. They need no helper file.
+   * - ``LEVEL_scan_chains.txt``
+     - Scan chains in shift order
+   * - ``vrc_top_tap_sequences.txt``
+     - TAP sequences for ``SCAN_MODE`` and ``MBIST_RUN`` with their cycle
+       counts
+   * - ``SOURCES``, ``MANIFEST``
+     - The commit, the sign-off runs and their verdicts, and the size and
+       SHA-256 of every file
+
+The project's constraints count each port delay from the clock's arrival at the
+register nearest its mean arrival. The hand-off constraints resolve that to a
+number at each corner, which is why each mode has one file for each corner.
+The register is the one the sign-off run chose, and the number is its late
+arrival on the ``-max`` side and its early arrival on the ``-min`` side. At SS
+in the functional mode ``clk`` reaches that register in the top at 481.5 ps
+(early) to 553.0 ps (late), ``pclk`` at 168.9 to 195.8 ps and ``tck`` at 167.9
+to 192.7 ps. An exception that ignores clock latency (the reset and
+clock-crossing bounds) ignored this arrival too, so the hand-off constraints add
+a copy of it shifted by the arrival for the paths at the resolved ports. Each
+exception keeps its written reason as a comment.
+
+``make handoff`` ends by reading each level's netlist, SPEF and constraints back
+in a fresh OpenSTA session for every mode and corner. It fails unless every cell,
+constraint object and wire is matched and each session's worst setup and hold
+slack agree with the sign-off run within 1 ps. On the hand-off of these layouts,
+71 of its 74 items pass and the worst difference elsewhere is 0.09 ps. The
+partition's shift-mode hold fails in all three corners (43.8 ps against
+sign-off's 16.9 ps at SS), because OpenSTA passes no rising clock edge through a
+clock gate whose test enable is held at 1, and so leaves the registers behind
+the partition's clock gates without hold checks in shift. If your timer behaves
+the same, time the partition's shift hold with ``scan_en`` left free, or take it
+from the sign-off run.
+
+What rests on estimates or was not checked
+==========================================
+
+- The SRAMs have a typical-corner Liberty only. Timing through them at SS and FF
+  is an estimate, derated by 10% either way against the 5% of the cells, and so
+  is the SRAM power
+  (4 mW for each 256x64 and 2 mW for each 256x32 at full rate) on which the
+  power and drop figures rest.
+- The switching activity comes from a simulation without cell delays, so glitch
+  power is left out.
+- The SRAMs have no layout in the GDS, only their LEF pins. You merge their
+  layouts, and the block's DRC did not see them.
+- DRC ran on sampled windows of the layout (62 of 308 in the partition, 297 of
+  1,485 in the top), and markers in the rules that stock blocks break too were
+  not judged.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted. In the top the partitions were traced to
+  their pins only.
+- The top's timing models are written in the functional mode and leave out
+  exceptions given with ``-through`` or ``-to``, so they can be tighter than
+  the constraints. For the test modes use the netlist, SPEF and constraints.
+- The partition's shift-mode hold is not reproduced in an OpenSTA session, as
+  described above.
