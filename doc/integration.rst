@@ -381,8 +381,13 @@ sign-off's 16.9 ps at SS), because OpenSTA passes no rising clock edge through a
 clock gate whose test enable is held at 1, and so leaves the registers behind
 the partition's clock gates without hold checks in shift. If your timer behaves
 the same, hold the scan flops' SE pins at 1 in the partition's shift constraints
-instead of ``scan_en``. The clock gates' test enables then follow ``scan_en``,
-and OpenSTA reads the partition's shift hold at SS as 16.950 ps, equal to
+instead of ``scan_en``:
+
+::
+
+   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDFH*"] -filter "name==SE"]
+
+The clock gates' test enables then follow ``scan_en``, and OpenSTA reads the partition's shift hold at SS as 16.950 ps, equal to
 sign-off's, and its setup as 4,207.4 ps against sign-off's 4,208.3 ps.
 
 What rests on estimates or was not checked
