@@ -25,6 +25,16 @@ report_modes ${stage}_extracted 1
 # Keep 3 ps in hand: with -0.5 two fill inputs ended at -0.2 ps, and the views and the
 # flat timing differ from the flow by a few ps
 repair_timing -hold -hold_margin 3
+
+# Repair slew and load on the extracted wires too, with scan_en free of its case analysis,
+# which hides its tree from the timer. A long wire from a partition's hit_data pin ended at
+# 0.36 ns of slew at SS (limit 0.32), and nothing after global routing mended it.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $modes 0]
+repair_design
 detailed_placement
 global_connect
 puts "route: released the wires of [release_changed_nets $snapshot] nets for the repair"
