@@ -284,6 +284,93 @@ proc shifted_exceptions {command words} {
   return $found
 }
 
+# Cells that their Liberty marks as integrated clock gates
+proc clock_gate_cells {} {
+  global libraries clock_gates
+  if {[info exists clock_gates]} {
+    return $clock_gates
+  }
+  set clock_gates [dict create]
+  foreach file $libraries {
+    set handle [open $file rb]
+    set text [read $handle]
+    close $handle
+    if {[string match *.gz $file]} {
+      set text [zlib gunzip $text]
+    }
+    if {[string first clock_gating_integrated_cell $text] < 0} {
+      continue
+    }
+    set cell ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^\s")]+)} $line -> name]} {
+        set cell $name
+      } elseif {$cell ne "" && [regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+        dict set clock_gates $cell 1
+      }
+    }
+  }
+  return $clock_gates
+}
+
+# The input pins that a port's constant reaches through buffers and inverters, each with the
+# value it takes there
+proc constant_loads {port value} {
+  set loads [dict create]
+  set pending [list [list [get_nets -of_objects $port] $value]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net level
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell liberty_cell]
+      set buffer [expr {$master ne "NULL" && [get_property $master is_buffer]}]
+      set inverter [expr {$master ne "NULL" && [get_property $master is_inverter]}]
+      if {!$buffer && !$inverter} {
+        dict set loads $pin $level
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        lappend pending [list [get_nets -of_objects $output] [expr {$inverter ? 1 - $level : $level}]]
+      }
+    }
+  }
+  return $loads
+}
+
+# A port held at 1 that reaches a clock gate is held at its other loads instead, as
+# {value pins} pairs, with the clock gates' pins left to follow the port. OpenSTA passes no
+# rising clock edge through a clock gate whose test enable is held at 1, so it would leave the
+# registers behind the gate untimed where sign-off times them. Returns nothing for any other
+# case analysis.
+proc held_beside_clock_gates {words} {
+  lassign $words value objects
+  if {$value ni {1 one} || [llength $words] != 2} {
+    return {}
+  }
+  set gates [clock_gate_cells]
+  set held [dict create]
+  set freed 0
+  foreach object $objects {
+    if {![string match *_p_Port $object]} {
+      return {}
+    }
+    dict for {pin level} [constant_loads $object 1] {
+      if {[dict exists $gates [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr freed
+      } else {
+        dict lappend held $level [get_full_name $pin]
+      }
+    }
+  }
+  if {$freed == 0} {
+    return {}
+  }
+  set count [llength [concat {*}[dict values $held]]]
+  puts "[lmap object $objects {get_full_name $object}]: held at $count loads, with $freed clock gate pins left free"
+  return $held
+}
+
 # The comment lines of a file, cached
 proc file_lines {file} {
   global line_cache
@@ -331,6 +418,26 @@ foreach call $calls forms $resolved {
     if {[string match "#*" [string trim $text]] && ![dict exists $shown "$file:$number"]} {
       dict set shown "$file:$number" 1
       lappend lines [string trim $text]
+    }
+  }
+  if {$command eq "set_case_analysis"} {
+    set held [held_beside_clock_gates [lindex $forms 0]]
+    if {[dict size $held]} {
+      set ports [lmap object [lindex $forms 0 1] {get_full_name $object}]
+      lappend lines "# [join $ports] is held at its loads rather than at the port, and the clock gates' test enables" \
+        "# follow it. OpenSTA passes no rising clock edge through a clock gate whose test enable is held" \
+        "# at 1, so it would leave the registers behind the clock gates untimed."
+      dict for {value pins} $held {
+        lappend lines "$command $value \[get_pins \{"
+        foreach pin [lsort -dictionary $pins] {
+          if {[regexp {[\s{}\\"]} $pin]} {
+            error "$pin cannot be written in a braced list"
+          }
+          lappend lines "  $pin"
+        }
+        lappend lines "\}\]"
+      }
+      continue
     }
   }
   foreach form $forms {
