@@ -105,6 +105,27 @@ def main():
             if counts is None:
                 raise FigureError(f"{level}: the scan chain file gives no counts")
             print(f"{level} scan: {counts}")
+
+        # Chains of the top by the level that holds their first element
+        owners = defaultdict(list)
+        chain = None
+        for line in read(folder / "vrc_top/vrc_top_scan_chains.txt").splitlines():
+            match = re.match(r"chain (\d+) in ", line)
+            if match:
+                chain = int(match[1])
+            elif chain is not None and line.startswith("  "):
+                instance = line.split()[2]
+                owner = instance.split("/")[0] if instance.split("/")[0] in PARTITIONS else "top"
+                owners[owner].append(chain)
+                chain = None
+        for owner in [*PARTITIONS, "top"]:
+            numbers = owners[owner]
+            if not numbers:
+                raise FigureError(f"vrc_top: no scan chain starts in {owner}")
+            span = f"scan_in[{min(numbers)}] to scan_in[{max(numbers)}]"
+            if max(numbers) - min(numbers) + 1 != len(numbers):
+                span += ", not contiguous"
+            print(f"vrc_top scan: {len(numbers)} chains start in {owner}, {span}")
         taps = read(folder / "vrc_top/vrc_top_tap_sequences.txt")
         for match in re.finditer(r"^(sequence .*|  expect: .*)$", taps, re.M):
             print(f"TAP {match[1].strip()}")
