@@ -19,14 +19,14 @@ layout again from ``build/handoff``.
 Outline and placement
 =====================
 
-The block is a rectangle of 449.604 x 325.890 um (146,521 um2, aspect 1.38:1).
+The block is a rectangle of 456.732 x 329.130 um (150,324 um2, aspect 1.39:1).
 The views are drawn in orientation R0, with the spine running west to east
 between the two rows of partitions. You can place the block mirrored where your
 floorplan needs it. The pins then move with their edges, the clock corner moves
 with the south and west edges, and you must keep the neighbouring units next to
 the edges that face them, because the port budgets assume short wires outside.
 
-Each partition is 218.700 x 131.760 um and has all of its 654 pins on its north
+Each partition is 222.264 x 133.380 um and has all of its 654 pins on its north
 edge (M5 in its own frame). The top places ``u_part2`` R0, ``u_part3`` MY,
 ``u_part0`` MX and ``u_part1`` R180, so that every partition's pins face the
 spine. You need the partition's views only for a hierarchical flow that times or
@@ -156,7 +156,9 @@ Each budget is the external delay on the port's own clock. For an input it is
 the time from the clock edge at the sending register to the arrival at the
 block's pin, and for an output the time from the block's pin to the edge at the
 receiving register, less its setup. Every port meets a register inside the
-block.
+block, except the reserved input bits (bits [31:24] of each ``depth_data``
+word, ``ray_data[127]``, ``pwdata[31:24]``, ``pstrb[3]`` and ``pprot``), which
+are never read and take no delay.
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +195,23 @@ block.
    * - Scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 4 ns in shift
+     - 4 ns in every mode
 
 For hold the constraints take a delay of 0 from the same clock arrival, so an
 input may change no earlier than the clock edge reaches the block's registers.
-Outside shift mode the scan ports carry no timed data, and the
-constraints cut them. The resets ``rst_n``, ``presetn`` and ``trst_n`` are
-asynchronous and bounded to one period of their own clock (half a ``tck``
-period for ``trst_n``), so that an assertion reaches every gated ready and every
-reset flop within that cycle.
+
+The scan ports keep the shift budgets outside shift mode too, because the
+tester changes ``scan_in`` and strobes ``scan_out`` once a 10 ns shift cycle in
+every mode. In ``func``, ``capture`` and ``mbist`` every path from ``scan_in``
+or to ``scan_out`` is bounded by ``set_max_delay`` to 9.52 ns, the ten core
+cycles that fit in a shift cycle. ``scan_in`` then reaches no register, as
+``scan_en`` is low, and ``scan_out`` is driven by a lockup latch that opens
+half a core cycle late (*Rosebay-VRC specification*, Scan).
+
+The resets ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous and bounded
+to one period of their own clock (half a ``tck`` period for ``trst_n``), so
+that an assertion reaches every gated ready and every reset flop within that
+cycle.
 
 Resets
 ======
@@ -371,24 +381,25 @@ clock-crossing bounds) ignored this arrival too, so the hand-off constraints add
 a copy of it shifted by the arrival for the paths at the resolved ports. Each
 exception keeps its written reason as a comment.
 
+In shift mode the hand-off constraints hold ``scan_en`` at 1 on its loads
+rather than on the port, and leave the clock gates' test enables to follow the
+port. The loads are listed one a line, which in a partition are the 16,718
+scan flops' SE pins. OpenSTA passes no rising
+clock edge through a clock gate whose test enable is held at 1, so with the port
+held it would leave the registers behind the partition's clock gates without
+hold checks, where sign-off times them. If you write your own shift constraints
+for such a timer, hold the scan flops' SE pins in the same way.
+
 ``make handoff`` ends by reading each level's netlist, SPEF and constraints back
 in a fresh OpenSTA session for every mode and corner. It fails unless every cell,
 constraint object and wire is matched and each session's worst setup and hold
-slack agree with the sign-off run within 1 ps. On the hand-off of these layouts,
-71 of its 74 items pass and the worst difference elsewhere is 0.09 ps. The
-partition's shift-mode hold fails in all three corners (43.8 ps against
-sign-off's 16.9 ps at SS), because OpenSTA passes no rising clock edge through a
-clock gate whose test enable is held at 1, and so leaves the registers behind
-the partition's clock gates without hold checks in shift. If your timer behaves
-the same, hold the scan flops' SE pins at 1 in the partition's shift constraints
-instead of ``scan_en``:
-
-::
-
-   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDFH*"] -filter "name==SE"]
-
-The clock gates' test enables then follow ``scan_en``, and OpenSTA reads the partition's shift hold at SS as 16.950 ps, equal to
-sign-off's, and its setup as 4,207.4 ps against sign-off's 4,208.3 ps.
+slack agree with the sign-off run within 1 ps. On the hand-off of these layouts
+all 74 of its items pass, and the partition's shift hold equals sign-off's at
+every corner (16.950 ps at SS). The largest difference is 0.843 ps, in the
+partition's shift setup at SS (4,207.434 ps against sign-off's 4,208.277 ps).
+It is on the safe side, because with its test enable free OpenSTA times each
+clock gate's clock arc at the slower of its conditions, about 0.4 ps more at
+each of the two gates on that path.
 
 What rests on estimates or was not checked
 ==========================================
@@ -411,5 +422,3 @@ What rests on estimates or was not checked
 - The top's timing models are written in the functional mode and leave out
   exceptions given with ``-through`` or ``-to``, so they can be tighter than
   the constraints. For the test modes use the netlist, SPEF and constraints.
-- The partition's shift-mode hold is not reproduced in an OpenSTA session, as
-  described above.
