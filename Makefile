@@ -184,17 +184,18 @@ signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 	$(PYTHON) flow/vrc_top/bumps.py build/vrc_top/pdn.def -o $@
 
 # Whole runs renew runs/signoff.csv, which you commit after a change that moves the figures.
-# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS.
+# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS. Every
+# project check runs, and the last line counts those that failed.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory gate-sims
-	$(MAKE) --no-print-directory unit-sims
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory flow-audit
+	@failed=0; for check in own-checks gate-sims unit-sims equiv flow-audit; do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; \
+	  else echo "== $$check: FAIL"; failed=$$((failed + 1)); fi; \
+	done; echo "project checks: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks of the routed levels
 include scripts/checks.mk
