@@ -275,3 +275,75 @@ A state stays planned until the run named beside it has run, and open while that
        read or a write in flight, and checks that ``pready`` waits for the end
        of the reset and that ``CONFIG_VALID`` returns before any ready rises.
      - passed (bench, commits a2b2650 and 2879408)
+
+Closure items
+=============
+
+After both levels were signed off with the RTL frozen, what had landed was
+read once more (README, run records, constraints, flow scripts, layout
+pictures and sign-off excerpts), and six items were left open against it. They
+are K1 to K6, each with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Open item
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - K1
+     - The partition's first placement read 63.9% against 62%, because the
+       floorplan did not count the port buffers, taps and repair buffers
+       that placement adds, and the target check accepted 59% to 65%.
+     - serious
+     - The floorplan counts a buffer a port, four taps a row and 3.7% of the
+       cell area for repair. The check's tolerance is 1 point.
+     - ``make check`` (floorplan and scan target check), its test on the old
+       outline, and the sign-off goals on die area
+     - passed (run 09, 61.8%)
+   * - K2
+     - Seven flow-audit rows stood open: the chain heads behind the cut
+       ``scan_in`` ports in three modes at each level, and 77 reserved input
+       bits that were endpoints without a check.
+     - serious
+     - The scan ports are timed in every mode, bounded outside shift to ten
+       core cycles. The reserved bits take no delay.
+     - ``make flow-audit`` with an empty pending list, and the sign-off
+       checks constrained and exceptions
+     - passed (run 09)
+   * - K3
+     - Mutants survived at both levels, one of them argued equivalent with no
+       proof.
+     - minor
+     - The ``lockstep`` case catches the two word-cache survivors. Unit
+       benches prove the invariants behind the skid buffer and tile counter
+       survivors. The hit-order and memory-test survivors stay listed.
+     - sign-off mutants, ``make unit-sims``
+     - passed with five survivors listed (run 08)
+   * - K4
+     - The skew figure left out the SRAM clock pins, which lead on purpose,
+       while the limit reads "over all registers".
+     - minor
+     - *Rosebay-VRC specification*, Clock tree, gives the lead, its reason
+       and the skew with the SRAM pins, and says the limit is checked over
+       flops and latches.
+     - ``make clock-check``
+     - stated (run 09); the spread with the SRAM pins is over 120 ps
+   * - K5
+     - There was no table of runs.
+     - minor
+     - ``runs/runs.csv`` holds a row for each run of each level, written by
+       ``scripts/run_row.py`` from a build folder.
+     - ``tests/test_run_row.py``
+     - passed
+   * - K6
+     - No clean ``make signoff`` from a fresh clone had been run.
+     - serious
+     - One ``make signoff`` from a fresh clone with an empty build folder.
+     - both whole sign-off runs with ``--record`` and the project's checks
+     - open (run 09): both levels pass and every other project check
+       passes, but the clock tree check finds the partition clock pins at
+       250.4 to 254.4 ps against the planned 250

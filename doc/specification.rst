@@ -742,11 +742,9 @@ latches, and the SRAM clock pins are measured apart. The insertion limit counts
 every clock pin, the SRAMs included.
 
 The table gives the clock at SS in functional mode, from flat timing of the
-routed block with the partition layout of commit ``6d9fc34`` and the top layout
-of commit ``2ddb790`` (``make clock-check``). The lead is taken against the
-flops and latches of the SRAM's own level. The branches near the partition's
-SRAMs arrive earlier than the aim, so the partition's lead is larger than
-60 ps.
+routed block of commit ``894e249`` (run 09, ``make clock-check``). The lead is
+taken against the flops and latches of the SRAM's own level. With the SRAM
+clock pins counted, the spread also stays within 120 ps.
 
 .. list-table::
    :header-rows: 1
@@ -756,20 +754,20 @@ SRAMs arrive earlier than the aim, so the partition's lead is larger than
      - Pins counted
      - Measured
    * - Insertion, latest pin
-     - 74,672 flops and latches and 56 SRAM clock pins
-     - 564.2 ps
+     - 74,671 flops and latches and 56 SRAM clock pins
+     - 544.3 ps
    * - Skew
-     - 74,672 flops and latches
-     - 70.0 ps (494.2 to 564.2 ps)
+     - 74,671 flops and latches
+     - 49.6 ps (494.7 to 544.3 ps)
    * - Skew with the SRAMs
-     - 74,672 flops and latches and 56 SRAM clock pins
-     - 152.5 ps (411.7 to 564.2 ps)
+     - 74,671 flops and latches and 56 SRAM clock pins
+     - 98.9 ps (445.4 to 544.3 ps)
    * - SRAM lead in a partition
      - 12 SRAM clock pins against the partition's 16,766 flops and latches
-     - 85.9 to 110.6 ps before their mean, 57.9 to 82.5 ps before the earliest
+     - 49.3 to 75.1 ps before their mean, 23.5 to 49.4 ps before the earliest
    * - SRAM lead in the top
-     - 8 SRAM clock pins against the top's 7,608 flops and latches
-     - 40.7 to 67.8 ps before their mean, 20.9 to 48.0 ps before the earliest
+     - 8 SRAM clock pins against the top's 7,607 flops and latches
+     - 46.9 to 55.0 ps before their mean, 22.6 to 30.7 ps before the earliest
 
 The port budgets assume that the neighbouring units' clocks arrive with the same
 insertion delay as this block's port registers. That is why the neighbouring
@@ -941,7 +939,9 @@ Clock
 -----
 
 The insertion split is 250 ps in the top plus at most 350 ps in a partition,
-600 ps against the 650 ps limit, which leaves 50 ps. The trunk's 480 um sets the
+600 ps against the 650 ps limit, which leaves 50 ps. Run 09 reads 250.4 to 254.4 ps
+at the partition clock pins, so the top's share is missed by up to 4.4 ps, and
+195 to 289 ps in a partition, 544.3 ps in all. The trunk's 480 um sets the
 top's share.
 
 Port timing

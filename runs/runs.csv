@@ -1,4 +1,4 @@
-# Table of runs, a row for each run record and level. Rows up to the top's row of record 06 are typed in from the run records (runs 03 and 05 ran no layout); from the partition's row of record 06 on, every row is written by scripts/run_row.py from the level's build folder.
+# Table of runs, a row for each run record and level. Rows up to the top's row of record 06 are typed in from the run records (runs 03 and 05 ran no layout); from the partition's row of record 06 on, every row is written by scripts/run_row.py from the level's build folder, except rows whose note begins with 'typed from the logs' (runs whose build was overwritten).
 # A blank field does not apply at the stage reached, and "not recorded" marks a figure that the record does not give. Slacks are the worst over the modes, setup at SS and hold at FF.
 record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,router_drc,die_area_um2,design_area_um2,utilization_pct,cells,note
 01,vrc_part,7942e7a,synth,,,,,,,,,74073,four lanes
@@ -13,3 +13,11 @@ record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,
 06,vrc_top,6d9fc34,gds,85.5,0.0,6.6,not recorded,not recorded,146521,not recorded,not recorded,not recorded,setup of func only; sign-off setup +74.7 and hold +6.6 ps
 06,vrc_part,6d9fc34,gds,34.2,0.0,4.7,0,0,28815.9,18659,65,68642,"layout of run 02, every stage up to date; scripts/run_row.py; timing of final"
 07,vrc_top,2ddb790,gds,72.8,0.0,7.8,0,0,146521.4,123439,85,33245,rebuilt from the power grid stage; scripts/run_row.py; timing of final
+09,vrc_part,f822e05,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68103,first run on the 62% outline; sign-off electrical failed (scan_en tree slew); scripts/run_row.py; timing of final
+09,vrc_top,f822e05,gds,49.1,0.0,8.2,0,0,150324.2,126782,85,33340,first run on the 62% outline; scripts/run_row.py; timing of final
+09,vrc_part,998fade,gds,28.3,0.0,8.8,0,0,29645.6,not recorded,not recorded,not recorded,"typed from the logs; hold repair after routing put in 1,536 hold buffers; taken back"
+09,vrc_top,998fade,route,not recorded,not recorded,not recorded,0,37478,150324.2,not recorded,not recorded,not recorded,"typed from the logs; setup repair at global route inserted 5,656 buffers; extraction refused the layout"
+09,vrc_top,8977cf8,route,not recorded,not recorded,not recorded,0,not recorded,150324.2,not recorded,not recorded,not recorded,"typed from the logs; with the partition slew repair of dd99071 in the working tree; setup repair at global route inserted 5,611 buffers; extraction refused the layout (2,303 faults)"
+09,vrc_part,dd99071,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,slew repair after routing; scripts/run_row.py; timing of final
+09,vrc_part,894e249,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
+09,vrc_top,894e249,gds,31.0,0.0,7.3,0,0,150324.2,126768,85,33312,clean make signoff from a fresh clone; scripts/run_row.py; timing of final

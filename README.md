@@ -16,55 +16,77 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-**Both levels are signed off**: the whole sign-off runs of `vrc_part` and `vrc_top` on commit
-`ab652db` end in SIGNOFF PASS, with their figures recorded in `runs/signoff.csv` (run 07 in
-`runs/`). Release runs (`--release`) of both levels on commit `e959ed9` pass as well. The top's IR drop, open until then, was mended by M7 strap pairs over each partition's
-centre line, where the drop analysis feeds the partition's power (run 07).
+**Both levels are signed off on the 62% outline**: in one `make signoff` from a fresh clone of
+commit `894e249` with an empty build folder (run 09 in `runs/`, 75 minutes), the whole sign-off
+runs of `vrc_part` and `vrc_top` end in SIGNOFF PASS, and their figures are recorded in
+`runs/signoff.csv`. Of the project's own checks, all pass but one item of the clock tree check:
+the top's clock reaches the partition clock pins at 250.4 to 254.4 ps, against the 250 ps that
+the insertion split plans for the top (see the open items). The figures below come from that run
+unless a row names another.
 Each flow run of each level has a row in `runs/runs.csv` (stage reached, slack, overflow, router
 DRC and area), which `python3 scripts/run_row.py build/LEVEL --record NN --append runs/runs.csv`
 extends after a run.
-The figures below come from the layouts of commits `6d9fc34` (partition) and `2ddb790` (top) and
-the runs of commit `ab652db`, unless a row names another run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Lanes a partition | 2 to 5, 4 planned | 3 | set from synthesis (run 01) |
-| Cells | 65,000 a partition, 295,000 in all | 58,906 and 26,080 (top) at synthesis; 68,642 and 33,245 routed, 307,813 in all | met |
+| Cells | 65,000 a partition, 295,000 in all | 58,906 and 26,023 (top) at synthesis; 68,104 and 33,312 routed, 305,728 in all | met |
 | Throughput tile | tile_cycles x lanes at most 16,000 | 4,853 x 3 = 14,559 (model 4,872) | met (sign-off goals) |
 | Samples of the throughput tile | at least 49,152 | 50,601 | met (sign-off goals) |
-| Partition utilization | 62% at first placement | 63.9% placed (218.7 x 130.4 um core), 65.4% routed with macros | met |
-| Outline | about 1.4:1 | die 449.6 x 325.9 um (1.38:1, 0.1465 mm2); partition 218.7 x 131.8 um | met |
-| Setup at SS, every mode | no negative slack | partition +38.8 ps, top +70.2 ps (sign-off); flat +34.2 ps | met |
-| Hold at FF, every mode | no negative slack | partition +4.9 ps, top +7.7 ps (sign-off); flat +4.7 ps | met |
-| Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 247.9 to 248.3 ps at the partition pins; 163.7 to 308.3 ps in a partition; latest register 564.2 ps | met (flat check) |
-| Clock skew | 120 ps across the block | 70.0 ps over 74,672 flops and latches; 152.5 ps with the 56 SRAM clock pins, which lead on purpose (specification, Clock tree) | met over flops and latches (flat check) |
-| SLVT share | at most 28% | 9.8% partition, 7.8% top, 9.5% in all (cells) | met |
+| Partition utilization | 62% at first placement | 61.8% (222.3 x 132.0 um of rows), 63.6% routed with macros and taps | met (target check, +-1 point) |
+| Outline | partition at most 30,000 um2, top at most 152,000 um2, about 1.4:1 | partition 222.264 x 133.380 um (29,646 um2); top 456.732 x 329.130 um (150,324 um2, 1.39:1) | met (sign-off goals) |
+| Setup at SS, every mode | no negative slack | partition +33.3 ps, top +35.7 ps (sign-off); flat +28.3 ps | met |
+| Hold at FF, every mode | no negative slack | partition +1.5 ps, top +7.2 ps (sign-off); flat +3.1 ps | met |
+| Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 250.4 to 254.4 ps at the partition pins; 195.0 to 289.1 ps in a partition; latest register 544.3 ps | top share missed by 4.4 ps; total met (flat check) |
+| Clock skew | 120 ps across the block | 49.6 ps over 74,671 flops and latches; 98.9 ps with the 56 SRAM clock pins, which lead on purpose by 22 to 75 ps (specification, Clock tree) | met (flat check) |
+| SLVT share | at most 28% | 9.0% partition, 8.4% top, 8.9% in all (cells) | met |
 | Scan chains | at most 400 flops, within 5% | 48 x 348-349 a partition, 214 chains of 348-355 at the top; all 214 shift in the netlist simulation | met |
-| IR drop | 0.5% partition, 1.9% top | partition 0.128% VDD, 0.118% VSS; top 1.38% VDD, 1.48% VSS with the partitions' 66 mW each | met |
-| Power at the dense-march window | estimate 0.6 A | 299.8 mW in all at SS (66.1 mW a partition) | measured |
+| Unconstrained endpoints | none | 0 in every mode at both levels (flow audit); `signoff/pending` is empty | met |
+| IR drop | 0.5% partition, 1.9% top | partition 0.122% VDD, 0.138% VSS; top 1.42% VDD, 1.56% VSS with the partitions' 66.1 mW each | met |
+| Power at the dense-march window | estimate 0.6 A | 300.1 mW in all at SS (66.1 mW a partition) | measured |
 | Memory BIST | within 50,000 cycles on the final netlist | 2,590 cycles, all 56 SRAMs pass | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 18/20, top 29/30 and 18/20 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 28/30 and 19/20, top 29/30 and 18/20 | met |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.9% and 99.7% | met |
 | Equivalence | routed netlist against RTL | both levels proved, scan_en held low | met |
 
 Open items and known weaknesses:
 
-- The flow audit lists 7 items as open in `signoff/pending`: the scan chain heads behind the
-  `scan_in` ports, which carry no timed data outside shift, and 77 input bits that the design
-  never reads are unconstrained endpoints.
-- The partition clock pins keep only about 2 ps of the top's planned 250 ps clock budget (the
-  requirement's limits are 650 ps insertion and 120 ps skew).
-- Hold margins are thin: +4.7 ps inside a partition at FF in flat timing, +4.9 ps in the
-  partition's own sign-off run.
+- The top's clock trunk reaches the partition clock pins at 250.4 to 254.4 ps, over the 250 ps
+  that the insertion split plans for the top, so the clock tree check fails on that item and
+  the CI step that runs it fails. The total insertion (544.3 ps against 650) and the skew are
+  met. The trunk's delay moved by about 8 ps between runs with the detailed router's jogs on
+  the spine (run 09).
+- Hold margins are thin: +1.5 ps at a partition's `scan_in` and fill input ports, each timed
+  from a zero minimum input delay, and +3.1 ps inside a partition at FF in flat timing. A hold
+  repair after routing in the partition was tried and taken back, because the top's route then
+  failed (run 09).
+- Outside shift, the scan ports are bounded to ten core cycles by `set_max_delay`, which rests on
+  the tester holding `scan_in` and strobing `scan_out` only while shifting (specification,
+  Scan).
 - The top's drop analysis feeds each partition's power at one line of its M6 pins. The M7 strap
   pairs over that line serve this model; the real partition draws its current over its whole
-  area, which its own run (0.128%) covers.
-- The per-cycle arbitration rule and the TAP's reset from hostile power-up values are checked in
-  unit benches, because the testbench may not reach inside the design. A ray's replayed step
-  has no bound on its own, only the tile's progress does (run 07).
-- Mutants that survive are listed in run 05 with what a test would need.
+  area, which its own run (0.122%) covers.
+- The per-cycle arbitration rule, the TAP's reset from hostile power-up values, the skid
+  buffer's and the result read-out's invariants are checked in unit benches, because the
+  testbench may not reach inside the design. A ray's replayed step has no bound on its own,
+  only the tile's progress does (run 07).
+- Five mutants survive and are listed in run 08 with their reasons: two that change only the
+  order of hit messages, which the specification leaves free, one in the memory test's write
+  enable, and two whose equivalence the unit benches prove but which still count.
 - The test mode synchronizer stays out of the scan chains with the reset synchronizers and the
   `tck` flops (specification, Scan).
+- In shift mode the flow's timer, like OpenSTA, passes no clock edge through a clock gate whose
+  test enable is held high, so the flow does not time the registers behind the partition's
+  clock gates there; the sign-off command times them.
+
+## Hand-off
+
+`make handoff` writes the views for chip integration into `build/handoff/` from the final
+databases and the whole sign-off runs: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, a
+stand-alone SDC for each mode and corner, the scan chains and the TAP sequences. It then times
+the hand-off netlist, SPEF and SDC in a fresh session and fails unless every object matches
+and each slack agrees with sign-off within 1 ps. `doc/integration.rst` is the guide for the
+chip team.
 
 ## Test
 
@@ -74,8 +96,8 @@ installs `make` and `pytest`, then runs `make ci`: the testbench and its coverag
 sign-off command, the reference model's tests, the flow at full size for both levels through
 detailed routing and the final database, the flow audit against `signoff/pending`, equivalence
 of the routed netlists with the RTL, flat timing with the clock tree and layout figure checks,
-the gate-level scan, memory test and unknown-value simulations, the crossbar and TAP unit
-benches, the tests of these scripts, the
+the gate-level scan, memory test and unknown-value simulations, the unit benches, the tests
+of these scripts, the
 early sign-off of each placed level and the floorplan and scan target check. `make bench` runs
 the testbench alone, `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-each level and then the project's own checks.
+each level with `--record`, and then every project check, whose failures it counts.
