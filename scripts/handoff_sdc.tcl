@@ -233,8 +233,10 @@ proc resolved_delays {command words} {
 
 # An exception that ignores clock latency ignored the reference register's arrival too, which
 # the resolved delays now hold. Paths from or to those ports get the exception shifted by it.
+# A port that an exception of its own names is left out where the original named a clock,
+# since the shifted copy would name the port and outrank that exception.
 proc shifted_exceptions {command words} {
-  global counted
+  global counted named_ports
   if {[lsearch -exact $words -ignore_clock_latency] < 0} {
     return {}
   }
@@ -261,6 +263,9 @@ proc shifted_exceptions {command words} {
       dict for {port clock_arrival} [dict get $counted $command_name $side] {
         lassign $clock_arrival clock arrival
         set clock_named [expr {[lsearch -exact [lmap item $given {expr {[string match *_p_Clock $item] ? [get_name $item] : ""}}] $clock] >= 0}]
+        if {$clock_named && [lsearch -exact [dict get $named_ports $option] $port] >= 0} {
+          continue
+        }
         if {$given eq "" || $clock_named || [lsearch -exact $given $port] >= 0} {
           dict lappend groups [list $clock $arrival] $port
         }
@@ -390,6 +395,22 @@ foreach call $calls {
     lappend resolved [resolved_delays [lindex $words 0] [lrange $words 1 end]]
   } else {
     lappend resolved [list [lrange $words 1 end]]
+  }
+}
+
+# Ports that an exception names in its -from or -to
+set named_ports [dict create -from {} -to {}]
+foreach call $calls {
+  set words [lindex $call 0]
+  if {[lindex $words 0] ni {set_max_delay set_min_delay set_false_path set_multicycle_path}} {
+    continue
+  }
+  foreach option {-from -to} {
+    foreach item [option_value $words $option] {
+      if {[string match *_p_Port $item]} {
+        dict lappend named_ports $option $item
+      }
+    }
   }
 }
 
