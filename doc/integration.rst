@@ -10,9 +10,9 @@ your bump grid and route its signal pins at the edges where they stand. The
 ports, word formats and registers are specified in *Rosebay-VRC interface*, and
 the function, clocking and resets in *Rosebay-VRC specification*.
 
-The figures in this guide come from the layouts signed off on commit ``ab652db``
-(partition layout of commit ``6d9fc34``, top layout of commit ``2ddb790``) and
-from the hand-off views built from them. When you receive a new hand-off,
+The figures in this guide come from the layouts built and signed off by the
+clean ``make signoff`` of commit ``894e249`` (run 09) and from the hand-off views
+built from them. When you receive a new hand-off,
 ``python3 scripts/handoff_figures.py`` prints every figure that depends on the
 layout again from ``build/handoff``.
 
@@ -74,7 +74,7 @@ Power
 
 VDD and VSS bumps lie on a 50 um grid over the whole block and alternate in a
 checkerboard. The top's grid runs on M7 to M9 and meets the partitions' grids on
-M6. The abstract gives VDD and VSS as pins on M9, 86 shapes each, and your bumps
+M6. The abstract gives VDD and VSS as pins on M9, 87 and 88 shapes, and your bumps
 must land on them in the same checkerboard, because the block's drop analysis fed
 the grid at those places. It takes each bump as an ideal source, so the drop in
 the package and bumps is yours to budget.
@@ -88,13 +88,13 @@ the package and bumps is yours to budget.
      - Measured
    * - Dense-march power at SS
      - estimate 0.6 A
-     - 299.8 mW, of which 66.1 mW in each partition
+     - 300.1 mW, of which 66.1 mW in each partition
    * - Static drop inside a partition
      - 0.5% (3.2 mV)
-     - 0.128% VDD, 0.118% VSS
+     - 0.122% VDD, 0.138% VSS
    * - Static drop in the top
      - 1.9% (12.0 mV)
-     - 1.38% VDD, 1.48% VSS
+     - 1.42% VDD, 1.56% VSS
 
 The limit is 3% per rail at 1.25 times the dense-march power, which is 2.4% at
 that power. The levels share it because their drops add, 0.5% in a partition and
@@ -125,27 +125,27 @@ pins are clocked ahead of the registers on purpose, and they are given apart
      - SS
      - FF
    * - Partition clock pins
-     - 247.9 to 248.3 ps
-     - 176.6 to 177.0 ps
-   * - 74,672 flops and latches
-     - 494.2 to 564.2 ps (mean 524.7)
-     - 319.9 to 361.1 ps (mean 337.1)
+     - 250.4 to 254.4 ps
+     - 181.5 to 185.3 ps
+   * - 74,671 flops and latches
+     - 494.7 to 544.3 ps (mean 522.8)
+     - 319.6 to 355.7 ps (mean 340.7)
    * - Skew over flops and latches
-     - 70.0 ps
-     - 41.3 ps
+     - 49.6 ps
+     - 36.0 ps
    * - 56 SRAM clock pins
-     - 411.7 to 503.8 ps
-     - 275.6 to 330.3 ps
+     - 445.4 to 476.6 ps
+     - 298.8 to 324.3 ps
    * - Skew with the SRAM pins
-     - 152.5 ps
-     - 85.5 ps
+     - 98.9 ps
+     - 56.9 ps
 
 The limits are 650 ps of insertion and 120 ps of skew over the flops and latches
 at SS. The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so a neighbouring engine that exchanges data with the block must see
 ``clk`` at its port registers with the same insertion delay from the common
 point of your tree. Balance your tree so that the neighbours' port registers see
-``clk`` 524.7 ps (SS) and 337.1 ps (FF) after the block's ``clk`` pin does, or
+``clk`` 522.8 ps (SS) and 340.7 ps (FF) after the block's ``clk`` pin does, or
 take the difference out of the port budgets below. The neighbouring engines
 share the 650 ps limit for the same reason.
 
@@ -291,7 +291,7 @@ Scan
 The block has 214 chains: 48 in each partition behind ``scan_in[0]`` to
 ``scan_in[191]`` (``u_part0`` first, 48 chains each), and 22 in the top behind
 ``scan_in[192]`` to ``scan_in[213]``. Each chain ends on the ``scan_out`` bit of
-the same number. They hold 74,679 flops and 195 lockup latches in chains of 348
+the same number. They hold 74,679 flops and 194 lockup latches in chains of 348
 to 355 flops, so each pattern takes 355 shift cycles. The scan flops keep only
 their inverted output, so a chain inverts at every flop. The chain file
 ``vrc_top_scan_chains.txt`` lists every flop and latch in shift order with its
@@ -374,9 +374,9 @@ register nearest its mean arrival. The hand-off constraints resolve that to a
 number at each corner, which is why each mode has one file for each corner.
 The register is the one the sign-off run chose, and the number is its late
 arrival on the ``-max`` side and its early arrival on the ``-min`` side. At SS
-in the functional mode ``clk`` reaches that register in the top at 481.5 ps
-(early) to 553.0 ps (late), ``pclk`` at 168.9 to 195.8 ps and ``tck`` at 167.9
-to 192.7 ps. An exception that ignores clock latency (the reset and
+in the functional mode ``clk`` reaches that register in the top at 458.9 ps
+(early) to 526.6 ps (late), ``pclk`` at 164.9 to 192.2 ps and ``tck`` at 186.7
+to 213.1 ps. An exception that ignores clock latency (the reset and
 clock-crossing bounds) ignored this arrival too, so the hand-off constraints add
 a copy of it shifted by the arrival for the paths at the resolved ports. Each
 exception keeps its written reason as a comment.
@@ -395,8 +395,9 @@ in a fresh OpenSTA session for every mode and corner. It fails unless every cell
 constraint object and wire is matched and each session's worst setup and hold
 slack agree with the sign-off run within 1 ps. On the hand-off of these layouts
 all 74 of its items pass, and the partition's shift hold equals sign-off's at
-every corner (16.950 ps at SS). The largest difference is 0.843 ps, in the
-partition's shift setup at SS (4,207.434 ps against sign-off's 4,208.277 ps).
+every corner (6.609 ps against 6.666 ps at SS). The largest difference is
+0.883 ps, in the partition's shift setup at SS (4,287.854 ps against
+sign-off's 4,288.737 ps).
 It is on the safe side, because with its test enable free OpenSTA times each
 clock gate's clock arc at the slower of its conditions, about 0.4 ps more at
 each of the two gates on that path.
@@ -413,8 +414,8 @@ What rests on estimates or was not checked
   power is left out.
 - The SRAMs have no layout in the GDS, only their LEF pins. You merge their
   layouts, and the block's DRC did not see them.
-- DRC ran on sampled windows of the layout (62 of 308 in the partition, 297 of
-  1,485 in the top), and markers in the rules that stock blocks break too were
+- DRC ran on sampled windows of the layout (65 of 322 in the partition, 304 of
+  1,518 in the top), and markers in the rules that stock blocks break too were
   not judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. In the top the partitions were traced to
