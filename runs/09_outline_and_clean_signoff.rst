@@ -199,6 +199,22 @@ failures.
    * - Flow audit
      - 44 passed, 0 failed, 0 open in ``signoff/pending``
 
+Release runs
+------------
+
+On commit ``3ba1a03`` (release 1.0), which changes nothing that feeds the layout
+or the sign-off since ``894e249``, the whole runs with ``--release`` in the same
+build folder passed, and ``make handoff`` passed 74 of 74 items::
+
+   SIGNOFF PASS vrc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   hand-off check: 74 passed, 0 failed, largest passing difference 0.883 ps
+
+The hand-off check first failed the top's func and mbist setup by 3,446 ps on
+these layouts: a shifted copy of the clk to pclk crossing bound named
+``scan_in`` by port and outranked the scan ports' own bound. The hand-off
+constraints now leave such ports out of the copy.
+
 What went unchecked
 -------------------
 

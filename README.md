@@ -14,6 +14,17 @@ and the review of the plan in `doc/design_review.rst`. The tools that run each s
 every level; only its SIGNOFF PASS counts as signed off. The RTL is frozen: a change now needs a
 reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is commit `3ba1a03`. Its whole sign-off runs with `--release` end in SIGNOFF PASS
+for `vrc_part` (29 checks, the record included) and for `vrc_top` (30 checks). The clean
+`make signoff` ran on commit `894e249` (run 09), and no input of the layout, the constraints,
+the RTL, the testbench or the sign-off configuration has changed since, so its figures below
+stand for the release. `make handoff` on the release commit wrote the hand-off views (74 files,
+1,074 MB in `build/handoff/`), and its check passed 74 of 74 items. What stays open is listed
+under the status below: the top's share of the clock insertion (its check fails in CI), thin
+hold margins and five surviving mutants.
+
 ## Status
 
 **Both levels are signed off on the 62% outline**: in one `make signoff` from a fresh clone of
