@@ -615,7 +615,9 @@ Floorplan
 
 The outline is about 430 x 310 um (1.4:1). A horizontal spine about 60 um tall
 runs from the west edge to the east edge between the two rows of partitions and
-holds the top's logic and its eight macros. Each partition is about
+holds the top's logic and its eight macros. The macros stand in the middle of
+the spine as four facing pairs, two on each side of a 16 um gap at the spine's
+centre, where the clock H's centre buffer sits (Clock tree). Each partition is about
 210 x 125 um, and the channel between west and east partitions is 10 um wide,
 for routing and repeaters only. There is no channel between a partition and the
 spine.
@@ -720,6 +722,14 @@ the bar. They are the strongest clock buffers in SLVT (``BUFx16f``), about
 this kit a buffer stage costs more than 100 um of such wire, so fewer, longer
 hops give the shorter insertion. The partitions' clock pins then arrive at
 about 245 ps at SS.
+
+The H's centre buffer must stand on the bar. With the tile buffer's macro pairs
+abutted across the spine's centre, the legalizer put it 22 um north of the bar,
+above the macros, which lengthened the trunk's last hop and both halves of the
+bar by that much; the partitions' clock pins then arrived at 250.4 to 254.4 ps
+(run 09), over the top's 250 ps share. The floorplan therefore leaves a gap
+between the middle two pairs, and the tree holds the centre buffer on the row
+of the bar in that gap.
 
 The top's registers hang on the same H and are balanced to the partitions'
 insertion delay, taken from their timing views. The planned insertion at SS is

@@ -29,6 +29,40 @@ proc new_clock_buffer {name input x y {master BUFx16f_ASAP7_75t_L}} {
   return $net
 }
 
+# Hold a buffer centred on a place in um: on the site of the nearest row that has room for it
+# there, in the row's orientation, and FIRM, so that legalization moves the cells around it
+# and not the buffer. The floorplan leaves the H's centre a gap between the tile buffer's
+# macros, which the legalizer would otherwise leave in favour of the cells placed there.
+proc fix_on_row {inst x y} {
+  global block scale
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set left [expr {int(round($x * $scale)) - $width / 2}]
+  set bottom [expr {int(round($y * $scale)) - $height / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set column [expr {[$box xMin] + int(round(double($left - [$box xMin]) / $site)) * $site}]
+    if {$column < [$box xMin] || $column + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $bottom) + abs($column - $left)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $column [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    error "no row has room for [$inst getName] at $x $y"
+  }
+  lassign $best distance column row_y orient
+  $inst setOrient $orient
+  $inst setLocation $column $row_y
+  $inst setPlacementStatus FIRM
+  puts [format "cts: %s held at %.3f %.3f (%s), %.3f um from the place asked" [$inst getName] \
+    [expr {double($column) / $scale}] [expr {double($row_y) / $scale}] $orient [expr {double($distance) / $scale}]]
+}
+
 # Mean late arrival of the registers below a tap
 proc tap_register_mean {tap_net} {
   set total 0.0
@@ -136,6 +170,7 @@ for {set hop 1} {$hop <= $hops} {incr hop} {
 # Each arm ends at the clock pins of a north and a south partition, 30 um away.
 set centre [new_clock_buffer clock_h_centre $net $middle_x $middle_y $trunk_master]
 lappend trunk_nets $centre
+fix_on_row [$block findInst clock_h_centre] $middle_x $middle_y
 set arms [dict create]
 foreach side {west east} x [list $west_x $east_x] {
   dict set arms $side [new_clock_buffer clock_h_$side $centre $x $middle_y $trunk_master]

@@ -55,7 +55,10 @@ foreach {name location orient} $placements {
 
 # Tile buffer: four facing pairs of depth and record SRAMs in the middle of the spine,
 # where the hits of all four partitions meet. The depth SRAM of each pair is mirrored, and
-# halos keep cells out of the pin channels.
+# halos keep cells out of the pin channels. Two pairs stand on each side of a gap at the
+# spine's centre, where the clock H's centre buffer sits on the bar: with the pairs abutted,
+# it stood 22 um off the bar above the macros, which lengthened both the trunk's last hop
+# and the bar. The tap rows keep 5 um off each macro, so the gap leaves 6 um of row.
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {(?:^|[./])u_(depth|record)([0-9]+)[./]u_macro$} [$inst getName] -> kind index]} {
@@ -69,7 +72,8 @@ set sram_width [expr {double([[[dict get $srams depth0] getMaster] getWidth]) / 
 set sram_height [expr {double([[[dict get $srams depth0] getMaster] getHeight]) / $scale}]
 set pin_channel 6.048
 set pair_width [expr {2 * $sram_width + $pin_channel}]
-set x [expr {$core_x + floor(($core_width - 4 * $pair_width) / 2 / $site_width) * $site_width}]
+set clock_gap [expr {$channel + 6.048}]
+set x [expr {$core_x + floor(($core_width - 4 * $pair_width - $clock_gap) / 2 / $site_width) * $site_width}]
 set y [expr {$core_y + $part_height + floor(($spine - $sram_height) / 2 / $row_height) * $row_height}]
 set half_channel [expr {int(round($pin_channel / 2 * $scale))}]
 foreach index {0 1 2 3} {
@@ -79,7 +83,7 @@ foreach index {0 1 2 3} {
   set inst [dict get $srams record$index]
   place_macro -macro_name [$inst getName] -location [list [expr {$x + $sram_width + $pin_channel}] $y] -orientation R0
   odb::dbBox_create $inst $half_channel $gap $half_channel $gap
-  set x [expr {$x + $pair_width}]
+  set x [expr {$x + $pair_width + ($index == 1 ? $clock_gap : 0)}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
