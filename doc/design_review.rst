@@ -282,7 +282,8 @@ Closure items
 After both levels were signed off with the RTL frozen, what had landed was
 read once more (README, run records, constraints, flow scripts, layout
 pictures and sign-off excerpts), and six items were left open against it. They
-are K1 to K6, each with its fix and the run that covers it.
+are K1 to K6, each with its fix and the run that covers it. K7 came from the
+clean run of K6.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +345,16 @@ are K1 to K6, each with its fix and the run that covers it.
      - serious
      - One ``make signoff`` from a fresh clone with an empty build folder.
      - both whole sign-off runs with ``--record`` and the project's checks
-     - open (run 09): both levels pass and every other project check
-       passes, but the clock tree check finds the partition clock pins at
-       250.4 to 254.4 ps against the planned 250
+     - passed (run 10, commit 66a6ffd); in run 09 the clock tree check
+       had failed one item (K7)
+   * - K7
+     - The top's clock reached the partition clock pins at 250.4 to
+       254.4 ps, over the 250 ps that the insertion split plans for the top,
+       because the H's centre buffer stood 22 um off the bar above the tile
+       buffer's macros.
+     - serious
+     - A gap between the middle two macro pairs, with the centre buffer held
+       on the bar in it; sizing on the extracted wires at the end of the
+       top's route stage.
+     - clock tree check of the clean ``make signoff``: 241.1 to 243.5 ps
+     - passed (run 10)

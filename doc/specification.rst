@@ -752,7 +752,7 @@ latches, and the SRAM clock pins are measured apart. The insertion limit counts
 every clock pin, the SRAMs included.
 
 The table gives the clock at SS in functional mode, from flat timing of the
-routed block of commit ``894e249`` (run 09, ``make clock-check``). The lead is
+routed block of commit ``66a6ffd`` (run 10, ``make clock-check``). The lead is
 taken against the flops and latches of the SRAM's own level. With the SRAM
 clock pins counted, the spread also stays within 120 ps.
 
@@ -764,20 +764,20 @@ clock pins counted, the spread also stays within 120 ps.
      - Pins counted
      - Measured
    * - Insertion, latest pin
-     - 74,671 flops and latches and 56 SRAM clock pins
-     - 544.3 ps
+     - 74,674 flops and latches and 56 SRAM clock pins
+     - 540.1 ps
    * - Skew
-     - 74,671 flops and latches
-     - 49.6 ps (494.7 to 544.3 ps)
+     - 74,674 flops and latches
+     - 54.7 ps (485.5 to 540.1 ps)
    * - Skew with the SRAMs
-     - 74,671 flops and latches and 56 SRAM clock pins
-     - 98.9 ps (445.4 to 544.3 ps)
+     - 74,674 flops and latches and 56 SRAM clock pins
+     - 104.0 ps (436.1 to 540.1 ps)
    * - SRAM lead in a partition
      - 12 SRAM clock pins against the partition's 16,766 flops and latches
      - 49.3 to 75.1 ps before their mean, 23.5 to 49.4 ps before the earliest
    * - SRAM lead in the top
-     - 8 SRAM clock pins against the top's 7,607 flops and latches
-     - 46.9 to 55.0 ps before their mean, 22.6 to 30.7 ps before the earliest
+     - 8 SRAM clock pins against the top's 7,610 flops and latches
+     - 43.0 to 66.2 ps before their mean, 19.2 to 42.4 ps before the earliest
 
 The port budgets assume that the neighbouring units' clocks arrive with the same
 insertion delay as this block's port registers. That is why the neighbouring

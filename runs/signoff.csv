@@ -22,17 +22,17 @@ vrc_top,bench_dense_start_ns,6935
 vrc_top,bench_lanes,3
 vrc_top,bench_tile_cycles,4853
 vrc_top,bench_tile_samples,50601
-vrc_top,cell_area_um2,5306.3
+vrc_top,cell_area_um2,5327.63
 vrc_top,core_area_um2,26387.9
 vrc_top,die_area_um2,150324
-vrc_top,excepted_endpoints,2760
+vrc_top,excepted_endpoints,2784
 vrc_top,exceptions,38
-vrc_top,hold_slack_ns,0.007231
+vrc_top,hold_slack_ns,0.006218
 vrc_top,max_delays_ns,20.472
 vrc_top,period_ns,0.952
-vrc_top,power_mw,300.05
-vrc_top,setup_slack_ns,0.035629
+vrc_top,power_mw,300.087
+vrc_top,setup_slack_ns,0.038396
 vrc_top,synth_cells,26023
 vrc_top,tile_lane_cycles,14559
-vrc_top,timed_endpoints,73996
-vrc_top,wire_length_um,619135
+vrc_top,timed_endpoints,74008
+vrc_top,wire_length_um,618390

@@ -16,24 +16,18 @@ reason from a report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is commit `3ba1a03`. Its whole sign-off runs with `--release` end in SIGNOFF PASS
-for `vrc_part` (29 checks, the record included) and for `vrc_top` (30 checks). The clean
-`make signoff` ran on commit `894e249` (run 09), and no input of the layout, the constraints,
-the RTL, the testbench or the sign-off configuration has changed since, so its figures below
-stand for the release. `make handoff` on the release commit wrote the hand-off views (74 files,
-1,074 MB in `build/handoff/`), and its check passed 74 of 74 items. What stays open is listed
-under the status below: the top's share of the clock insertion (its check fails in CI), thin
-hold margins and five surviving mutants.
+Release 1.0 is cut from the commit that records run 10 (`runs/10_clock_centre_and_clean_signoff.rst`).
+Its whole sign-off runs with `--release` and its hand-off views are not recorded yet. An earlier
+candidate, commit `3ba1a03`, did not land: its CI failed on the clock tree check (run 09).
 
 ## Status
 
-**Both levels are signed off on the 62% outline**: in one `make signoff` from a fresh clone of
-commit `894e249` with an empty build folder (run 09 in `runs/`, 75 minutes), the whole sign-off
-runs of `vrc_part` and `vrc_top` end in SIGNOFF PASS, and their figures are recorded in
-`runs/signoff.csv`. Of the project's own checks, all pass but one item of the clock tree check:
-the top's clock reaches the partition clock pins at 250.4 to 254.4 ps, against the 250 ps that
-the insertion split plans for the top (see the open items). The figures below come from that run
-unless a row names another.
+**Both levels are signed off on the 62% outline, and every project check passes**: in one
+`make signoff` from a fresh clone of commit `66a6ffd` with an empty build folder (run 10 in
+`runs/`, 85 minutes), the whole sign-off runs of `vrc_part` and `vrc_top` end in SIGNOFF PASS,
+their figures are recorded in `runs/signoff.csv`, and the project's checks (flat timing, clock
+tree, layout figures, gate-level simulations, unit benches, equivalence and flow audit) all pass.
+The figures below come from that run unless a row names another.
 Each flow run of each level has a row in `runs/runs.csv` (stage reached, slack, overflow, router
 DRC and area), which `python3 scripts/run_row.py build/LEVEL --record NN --append runs/runs.csv`
 extends after a run.
@@ -41,15 +35,15 @@ extends after a run.
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Lanes a partition | 2 to 5, 4 planned | 3 | set from synthesis (run 01) |
-| Cells | 65,000 a partition, 295,000 in all | 58,906 and 26,023 (top) at synthesis; 68,104 and 33,312 routed, 305,728 in all | met |
+| Cells | 65,000 a partition, 295,000 in all | 58,906 and 26,023 (top) at synthesis; 68,104 and 33,748 routed, 306,164 in all | met |
 | Throughput tile | tile_cycles x lanes at most 16,000 | 4,853 x 3 = 14,559 (model 4,872) | met (sign-off goals) |
 | Samples of the throughput tile | at least 49,152 | 50,601 | met (sign-off goals) |
 | Partition utilization | 62% at first placement | 61.8% (222.3 x 132.0 um of rows), 63.6% routed with macros and taps | met (target check, +-1 point) |
 | Outline | partition at most 30,000 um2, top at most 152,000 um2, about 1.4:1 | partition 222.264 x 133.380 um (29,646 um2); top 456.732 x 329.130 um (150,324 um2, 1.39:1) | met (sign-off goals) |
-| Setup at SS, every mode | no negative slack | partition +33.3 ps, top +35.7 ps (sign-off); flat +28.3 ps | met |
-| Hold at FF, every mode | no negative slack | partition +1.5 ps, top +7.2 ps (sign-off); flat +3.1 ps | met |
-| Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 250.4 to 254.4 ps at the partition pins; 195.0 to 289.1 ps in a partition; latest register 544.3 ps | top share missed by 4.4 ps; total met (flat check) |
-| Clock skew | 120 ps across the block | 49.6 ps over 74,671 flops and latches; 98.9 ps with the 56 SRAM clock pins, which lead on purpose by 22 to 75 ps (specification, Clock tree) | met (flat check) |
+| Setup at SS, every mode | no negative slack | partition +33.3 ps, top +38.4 ps (sign-off); flat +14.7 ps | met |
+| Hold at FF, every mode | no negative slack | partition +1.5 ps, top +6.2 ps (sign-off); flat +3.1 ps | met |
+| Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 241.1 to 243.5 ps at the partition pins; 194.9 to 288.8 ps in a partition; latest register 540.1 ps | met (flat check) |
+| Clock skew | 120 ps across the block | 54.7 ps over 74,674 flops and latches; 104.0 ps with the 56 SRAM clock pins, which lead on purpose by 19 to 75 ps (specification, Clock tree) | met (flat check) |
 | SLVT share | at most 28% | 9.0% partition, 8.4% top, 8.9% in all (cells) | met |
 | Scan chains | at most 400 flops, within 5% | 48 x 348-349 a partition, 214 chains of 348-355 at the top; all 214 shift in the netlist simulation | met |
 | Unconstrained endpoints | none | 0 in every mode at both levels (flow audit); `signoff/pending` is empty | met |
@@ -62,15 +56,15 @@ extends after a run.
 
 Open items and known weaknesses:
 
-- The top's clock trunk reaches the partition clock pins at 250.4 to 254.4 ps, over the 250 ps
-  that the insertion split plans for the top, so the clock tree check fails on that item and
-  the CI step that runs it fails. The total insertion (544.3 ps against 650) and the skew are
-  met. The trunk's delay moved by about 8 ps between runs with the detailed router's jogs on
-  the spine (run 09).
 - Hold margins are thin: +1.5 ps at a partition's `scan_in` and fill input ports, each timed
-  from a zero minimum input delay, and +3.1 ps inside a partition at FF in flat timing. A hold
+  from a zero minimum input delay, and +3.1 ps inside a partition at FF in flat timing, where
+  the sign-off command's notes expect 4 to 6 ps less than in the block alone. A hold
   repair after routing in the partition was tried and taken back, because the top's route then
   failed (run 09).
+- Flat timing gives the top's worst setup path (`u_part1`'s `hit_data[77]` register to
+  `u_merge.arrive_data[173]`) +14.7 ps, and the flow's own timing about the same, while the
+  top's sign-off run reports +38.4 ps at its worst path elsewhere; why sign-off times that path
+  better was not found (run 10).
 - Outside shift, the scan ports are bounded to ten core cycles by `set_max_delay`, which rests on
   the tester holding `scan_in` and strobing `scan_out` only while shifting (specification,
   Scan).
