@@ -21,9 +21,9 @@ record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,
 09,vrc_part,dd99071,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,slew repair after routing; scripts/run_row.py; timing of final
 09,vrc_part,894e249,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
 09,vrc_top,894e249,gds,31.0,0.0,7.3,0,0,150324.2,126768,85,33312,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
-10,vrc_top,58eea91,final,-51.8,-68.9,6.2,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; working tree with the macro gap and the centre buffer held on the bar; route-stage slew repair left fill_data[195] behind weak RVT buffers"
-10,vrc_top,58eea91,final,-59.7,-84.8,9.8,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; setup sizing after the slew repair ran with scan_en free and chased -6,471 ps scan_en paths"
-10,vrc_top,58eea91,final,-24.4,-24.4,6.2,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; setup sizing with scan_en held saw no miss on the estimates; the extracted wires failed"
+10,vrc_top,58eea91 edited 1,final,-51.8,-68.9,6.2,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; working tree with the macro gap and the centre buffer held on the bar; route-stage slew repair left fill_data[195] behind weak RVT buffers"
+10,vrc_top,58eea91 edited 2,final,-59.7,-84.8,9.8,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; setup sizing after the slew repair ran with scan_en free and chased -6,471 ps scan_en paths"
+10,vrc_top,58eea91 edited 3,final,-24.4,-24.4,6.2,not recorded,0,150324.2,not recorded,not recorded,not recorded,"typed from the logs; setup sizing with scan_en held saw no miss on the estimates; the extracted wires failed"
 10,vrc_top,66a6ffd,final,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,sizing on the extracted wires after the second detailed route; flow files as in 66a6ffd; scripts/run_row.py; timing of final
 10,vrc_part,66a6ffd,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
 10,vrc_top,66a6ffd,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
