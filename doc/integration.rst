@@ -11,8 +11,8 @@ ports, word formats and registers are specified in *Rosebay-VRC interface*, and
 the function, clocking and resets in *Rosebay-VRC specification*.
 
 The figures in this guide come from the layouts built and signed off by the
-clean ``make signoff`` of commit ``894e249`` (run 09) and from the hand-off views
-built from them. When you receive a new hand-off,
+clean ``make signoff`` of commit ``66a6ffd`` (run 10) and from the hand-off views
+built from them on commit ``97ef735``. When you receive a new hand-off,
 ``python3 scripts/handoff_figures.py`` prints every figure that depends on the
 layout again from ``build/handoff``.
 
@@ -125,27 +125,27 @@ pins are clocked ahead of the registers on purpose, and they are given apart
      - SS
      - FF
    * - Partition clock pins
-     - 250.4 to 254.4 ps
-     - 181.5 to 185.3 ps
-   * - 74,671 flops and latches
-     - 494.7 to 544.3 ps (mean 522.8)
-     - 319.6 to 355.7 ps (mean 340.7)
+     - 241.1 to 243.5 ps
+     - 171.5 to 173.7 ps
+   * - 74,674 flops and latches
+     - 485.5 to 540.1 ps (mean 513.2)
+     - 311.2 to 348.1 ps (mean 330.2)
    * - Skew over flops and latches
-     - 49.6 ps
-     - 36.0 ps
+     - 54.7 ps
+     - 36.9 ps
    * - 56 SRAM clock pins
-     - 445.4 to 476.6 ps
-     - 298.8 to 324.3 ps
+     - 436.1 to 476.3 ps
+     - 288.9 to 321.4 ps
    * - Skew with the SRAM pins
-     - 98.9 ps
-     - 56.9 ps
+     - 104.0 ps
+     - 59.1 ps
 
 The limits are 650 ps of insertion and 120 ps of skew over the flops and latches
 at SS. The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so a neighbouring engine that exchanges data with the block must see
 ``clk`` at its port registers with the same insertion delay from the common
 point of your tree. Balance your tree so that the neighbours' port registers see
-``clk`` 522.8 ps (SS) and 340.7 ps (FF) after the block's ``clk`` pin does, or
+``clk`` 513.2 ps (SS) and 330.2 ps (FF) after the block's ``clk`` pin does, or
 take the difference out of the port budgets below. The neighbouring engines
 share the 650 ps limit for the same reason.
 
@@ -291,7 +291,7 @@ Scan
 The block has 214 chains: 48 in each partition behind ``scan_in[0]`` to
 ``scan_in[191]`` (``u_part0`` first, 48 chains each), and 22 in the top behind
 ``scan_in[192]`` to ``scan_in[213]``. Each chain ends on the ``scan_out`` bit of
-the same number. They hold 74,679 flops and 194 lockup latches in chains of 348
+the same number. They hold 74,679 flops and 197 lockup latches in chains of 348
 to 355 flops, so each pattern takes 355 shift cycles. The scan flops keep only
 their inverted output, so a chain inverts at every flop. The chain file
 ``vrc_top_scan_chains.txt`` lists every flop and latch in shift order with its
@@ -374,9 +374,9 @@ register nearest its mean arrival. The hand-off constraints resolve that to a
 number at each corner, which is why each mode has one file for each corner.
 The register is the one the sign-off run chose, and the number is its late
 arrival on the ``-max`` side and its early arrival on the ``-min`` side. At SS
-in the functional mode ``clk`` reaches that register in the top at 458.9 ps
-(early) to 526.6 ps (late), ``pclk`` at 164.9 to 192.2 ps and ``tck`` at 186.7
-to 213.1 ps. An exception that ignores clock latency (the reset and
+in the functional mode ``clk`` reaches that register in the top at 452.0 ps
+(early) to 519.6 ps (late), ``pclk`` at 181.3 to 212.3 ps and ``tck`` at 162.5
+to 184.9 ps. An exception that ignores clock latency (the reset and
 clock-crossing bounds) ignored this arrival too, so the hand-off constraints add
 a copy of it shifted by the arrival for the paths at the resolved ports. Each
 exception keeps its written reason as a comment.

@@ -217,3 +217,29 @@ And of the project's checks::
 The release candidate of run 09 (commit ``3ba1a03``) did not land, since its
 CI failed on the clock tree check; release 1.0 moves to the commit that
 records this run.
+
+Release runs and hand-off
+-------------------------
+
+On commit ``97ef735`` (release 1.0), which changes only the table of runs since
+``84b97b6``, the whole runs with ``--release`` in the clean run's build folder
+passed, each with 6 jobs and the two side by side, and ``make handoff`` (796 s)
+passed 74 of 74 items::
+
+   SIGNOFF PASS vrc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   hand-off check: 74 passed, 0 failed, largest passing difference 0.883 ps
+
+The hand-off holds 74 files, 1,074.2 MB; against run 09's, the top's files
+changed with its layout (GDS 230.2 MB, netlist 26.9 MB, SPEF 83.5 MB a corner),
+and the top's chains now hold 197 lockup latches (194 before), since the
+stitching follows the placement. The early sign-off and the floorplan and scan
+target check of ``make ci`` passed on the placed levels of this build.
+
+What went unchecked
+-------------------
+
+The sign-off's DRC ran on sampled windows, as before (65 of 322 in the
+partition, 304 of 1,518 in the top). The hold margin inside a partition stays
+thin (+1.5 ps at the scan_in and fill ports, which are timed from a zero
+minimum input delay, and +3.1 ps for internal paths in flat timing).

@@ -16,9 +16,15 @@ reason from a report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is cut from the commit that records run 10 (`runs/10_clock_centre_and_clean_signoff.rst`).
-Its whole sign-off runs with `--release` and its hand-off views are not recorded yet. An earlier
-candidate, commit `3ba1a03`, did not land: its CI failed on the clock tree check (run 09).
+Release 1.0 is commit `97ef735`. Its whole sign-off runs with `--release` end in SIGNOFF PASS
+for `vrc_part` (29 checks, the record included) and for `vrc_top` (30 checks). The clean
+`make signoff` ran on commit `66a6ffd` (run 10); nothing that feeds the layout, the constraints,
+the RTL, the testbench or the sign-off configuration has changed since, so its figures below
+stand for the release. `make handoff` on the release commit wrote the hand-off views (74 files,
+1,074 MB in `build/handoff/`), and its check passed 74 of 74 items. An earlier candidate,
+commit `3ba1a03`, did not land: its CI failed on the clock tree check (run 09). What stays open
+is listed under the status below: thin hold margins, an unexplained difference between flat and
+sign-off setup slack on one path, and five surviving mutants.
 
 ## Status
 
@@ -44,7 +50,7 @@ extends after a run.
 | Hold at FF, every mode | no negative slack | partition +1.5 ps, top +6.2 ps (sign-off); flat +3.1 ps | met |
 | Clock insertion at SS | 250 ps top, 350 ps partition, 650 ps in all | 241.1 to 243.5 ps at the partition pins; 194.9 to 288.8 ps in a partition; latest register 540.1 ps | met (flat check) |
 | Clock skew | 120 ps across the block | 54.7 ps over 74,674 flops and latches; 104.0 ps with the 56 SRAM clock pins, which lead on purpose by 19 to 75 ps (specification, Clock tree) | met (flat check) |
-| SLVT share | at most 28% | 9.0% partition, 8.4% top, 8.9% in all (cells) | met |
+| SLVT share | at most 28% | 9.0% partition, 8.1% top, 8.9% in all (cells) | met |
 | Scan chains | at most 400 flops, within 5% | 48 x 348-349 a partition, 214 chains of 348-355 at the top; all 214 shift in the netlist simulation | met |
 | Unconstrained endpoints | none | 0 in every mode at both levels (flow audit); `signoff/pending` is empty | met |
 | IR drop | 0.5% partition, 1.9% top | partition 0.122% VDD, 0.138% VSS; top 1.42% VDD, 1.56% VSS with the partitions' 66.1 mW each | met |
@@ -57,8 +63,7 @@ extends after a run.
 Open items and known weaknesses:
 
 - Hold margins are thin: +1.5 ps at a partition's `scan_in` and fill input ports, each timed
-  from a zero minimum input delay, and +3.1 ps inside a partition at FF in flat timing, where
-  the sign-off command's notes expect 4 to 6 ps less than in the block alone. A hold
+  from a zero minimum input delay, and +3.1 ps inside a partition at FF in flat timing. A hold
   repair after routing in the partition was tried and taken back, because the top's route then
   failed (run 09).
 - Flat timing gives the top's worst setup path (`u_part1`'s `hit_data[77]` register to
