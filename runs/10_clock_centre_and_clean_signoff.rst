@@ -177,9 +177,15 @@ The flat setup slack fell from +28.3 to +14.7 ps. Its worst path now runs from
 to ``u_merge.arrive_data[173]``; the flow's own timing of the top, through the
 partition's view, gave that path about the same slack (+13.4 ps in the first
 run of the new floorplan). The top's sign-off run reports its worst setup path
-elsewhere (``fill_data[241]`` to the fill skid buffer, +38.6 ps in func at SS),
-and why it times the ``hit_data`` path better than flat timing and the flow do
-was not found. The flat check passes.
+elsewhere (``fill_data[241]`` to the fill skid buffer, +38.6 ps in func at SS)
+and gives the ``hit_data`` path +43.7 ps. The launch from the partition's view
+is the same in both (the pin at 949.1 ps against 945.5 ps at the partition's
+last buffer in flat timing); the difference lies in the spine. Sign-off
+extracts the routed top itself for each corner, and on its SS wires the four
+repair buffers of the path drive 10.5, 9.6, 15.6 and 14.6 fF, where the flow's
+extraction, which flat timing reads, gives 12.3, 10.6, 16.5 and 15.6 fF. Over
+the five stages that is 30.4 ps of arrival. The flat check, the pessimistic
+one, passes.
 
 Excerpts of the two verdicts::
 

@@ -23,8 +23,8 @@ the RTL, the testbench or the sign-off configuration has changed since, so its f
 stand for the release. `make handoff` on the release commit wrote the hand-off views (74 files,
 1,074 MB in `build/handoff/`), and its check passed 74 of 74 items. An earlier candidate,
 commit `3ba1a03`, did not land: its CI failed on the clock tree check (run 09). What stays open
-is listed under the status below: thin hold margins, an unexplained difference between flat and
-sign-off setup slack on one path, and five surviving mutants.
+is listed under the status below: thin hold margins, a 29 ps difference between flat and
+sign-off setup slack on one path from the two extractions, and five surviving mutants.
 
 ## Status
 
@@ -67,9 +67,10 @@ Open items and known weaknesses:
   repair after routing in the partition was tried and taken back, because the top's route then
   failed (run 09).
 - Flat timing gives the top's worst setup path (`u_part1`'s `hit_data[77]` register to
-  `u_merge.arrive_data[173]`) +14.7 ps, and the flow's own timing about the same, while the
-  top's sign-off run reports +38.4 ps at its worst path elsewhere; why sign-off times that path
-  better was not found (run 10).
+  `u_merge.arrive_data[173]`) +14.7 ps, the sign-off run +43.7 ps. Sign-off extracts the
+  routed top itself for each corner and reads about 1 fF less on each of the four long spine
+  nets of that path than the flow's extraction, which flat timing reads: 30 ps of arrival over
+  five stages (run 10). The flat figure is the pessimistic one, and it still passes.
 - Outside shift, the scan ports are bounded to ten core cycles by `set_max_delay`, which rests on
   the tester holding `scan_in` and strobing `scan_out` only while shifting (specification,
   Scan).
