@@ -358,3 +358,152 @@ clean run of K6.
        top's route stage.
      - clock tree check of the clean ``make signoff``: 241.1 to 243.5 ps
      - passed (run 10)
+
+ECO 1 review
+============
+
+ECO 1, the tie rule option, was reviewed twice before its RTL was written. The
+plan's own review gave E1 to E5. A second review of the change, by a reader
+who had no part in it and read only the statement of work and the plan, gave
+ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
+*Rosebay-VRC interface*, MERGE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - A new ``pclk`` flop of the configuration transfer, placed beside its
+       ``clk`` loads and stitched into the nearest chain, gives a chain that
+       goes ``clk``, ``pclk``, ``clk`` without a lockup latch.
+     - serious
+     - Each new flop is stitched after the nearest scan flop of its own
+       synthesised clock, so that no domain changes inside a chain.
+     - lockup and chain checks on the ECO top (``make eco-checks``)
+     - planned
+   * - E2
+     - The routed top is filled, so locked cells leave no site for new cells,
+       and goals taken from the synthesised cone could never pass.
+     - serious
+     - Fill is removed where the new cells go and named in the frozen
+       table's reason. The goals come from a trial round on a scratch copy.
+     - frozen and goals checks of ``vrc_top-eco1``
+     - planned
+   * - E3
+     - The ECO lands beside the clock H's centre buffer, where the partition
+       clock pins had 6.5 ps left, and the block's worst flat setup path ends
+       in the merge. Neither check was planned on the ECO database.
+     - serious
+     - Flat timing, the clock tree check and the layout figure checks run on
+       the ECO top.
+     - ``make eco-checks`` in ``make signoff``
+     - planned
+   * - E4
+     - The router moves neighbouring wires and clock trunks, so "only the
+       changed nets are rerouted" cannot hold.
+     - serious
+     - Cells outside the cones stay locked. Any path whose cells or wires
+       changed may be repaired, and the whole-block checks judge the result.
+     - frozen placement and clock tree, ``make eco-checks``
+     - planned
+   * - E5
+     - A release 1.0 driver may write junk into reserved bits of ``DENSITY``,
+       which would set a tie bit placed there.
+     - minor
+     - The bit lives in a new register at ``0x034``, which release 1.0
+       answers with ``pslverr``.
+     - bench case that writes the reserved ``DENSITY`` bits and sees the
+       release 1.0 image
+     - planned
+   * - ER1
+     - A miss carries ``t`` of ``0xFFFFFF``, which equals a background depth.
+       A bare tie compare with the bit at 1 would let every miss on such a
+       pixel write a voxel record.
+     - serious
+     - The replace term stays gated by the message's hit flag, so misses
+       never write.
+     - tie cases with misses on background pixels and the bit at 1
+     - planned
+   * - ER2
+     - Two equal-``t`` hits on one pixel inside the read-modify-write pipe
+       could compare against a stale stored word.
+     - serious
+     - The merge's same-pixel hold-back of release 1.0 applies to every hit,
+       so each compare reads the word the previous hit wrote.
+     - tie cases with pairs and triples of equal-``t`` hits on one pixel
+     - planned
+   * - ER3
+     - Hits of a tile still in the queues could see the next tile's bit.
+     - serious
+     - The merge reads the working copy, which is held until the tile is
+       resolved, and never the transferred copy.
+     - bench writes of ``MERGE`` in each working-copy window
+     - planned
+   * - ER4
+     - The bit must travel in the held transfer word, be sent again after a
+       core reset, and match the existing crossing and constraint names.
+     - serious
+     - The bit is bit 49 of the existing transfer word on both sides, so the
+       crossing list and the constraints match its flops as they stand.
+     - bench resets with the bit set, sign-off crossings and constraints
+     - planned
+   * - ER5
+     - Whole cones of the changed registers bring in far more cells than the
+       change, on the block's worst path.
+     - serious
+     - The cones are copied whole and the old gates that no longer drive
+       anything are swept. The trial round gives their size, and the frozen
+       check bounds moves and resizing at zero.
+     - trial round figures, frozen and goals checks, merge path slack before
+       and after
+     - planned
+   * - ER6
+     - The router could move the clock trunk at the centre of the spine,
+       where the partition clock pins have the least margin.
+     - serious
+     - Only the three clock leaf nets that gain a new register are routed
+       again, and the frozen table keeps the clock tree.
+     - frozen clock tree, clock tree check on the ECO top
+     - planned
+   * - ER7
+     - "Record 0" can be read as a 32-bit zero compare, which is deeper and
+       differs on a word that cannot occur.
+     - serious
+     - The class is the stored record's bit 31 (0 for the opaque depth), and
+       the rule adds one term to the release compare. The model uses the same
+       definition.
+     - equivalence of the ECO netlist with the patched RTL, model tests
+     - planned
+   * - ER8
+     - The release 1.0 bench expects ``pslverr`` at ``0x034``, so "every run
+       of the 1.0 bench passes" cannot hold at that address, and the scan
+       chains change in shift mode.
+     - serious
+     - The exceptions are stated: accesses to ``0x034`` and the chain
+       contents. ``ID`` stays as released, since the block must read as
+       release 1.0 with the bit at 0.
+     - release 1.0 bench run on the ECO RTL, with its ``0x034`` checks listed
+       as a known miss
+     - planned
+   * - ER9
+     - ``MERGE`` was not defined for strobes, reads during a transfer, reserved
+       bits and ``presetn``.
+     - minor
+     - *Rosebay-VRC interface*, MERGE, gives each rule. A write starts the
+       transfer whatever its strobes, as a ``DENSITY`` write does.
+     - bench ``apb`` cases on ``MERGE``
+     - planned
+   * - ER10
+     - A ``pclk`` flop stitched among ``clk`` flops needs two lockup latches,
+       and the hand-off scan description changes.
+     - minor
+     - The flop is stitched inside a ``pclk`` stretch, with no new lockup
+       latch, and the hand-off views are written again for the ECO top.
+     - lockup check, scan shift on the ECO netlist, hand-off check
+     - planned
