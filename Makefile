@@ -203,6 +203,7 @@ include scripts/flow_audit.mk
 include scripts/gatesim.mk
 include scripts/unit.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # Continuous integration: every step runs, and the last line counts them. Coverage is
 # measured on the top's bench, which also runs every partition.
