@@ -35,3 +35,43 @@ $(ECO_BUILD)/synth.sha256: $(ECO_SRC)/.patched FORCE
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha256
 	$(call logged,vrc_top eco1: synthesis,env LEVEL=vrc_top OUT=$(ECO_BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_eco1)" SYNTH_SDC=$(SYNTH_SDC_vrc_top) BLACKBOXES="$(BLACKBOXES_vrc_top)" RESETS="$(RESETS_vrc_top)" BLOCK_LIBS= $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT),$(ECO_BUILD)/synth.log)
 	@grep '^threshold' $(ECO_BUILD)/synth.log
+
+# Cones of the changed and new registers, taken from the patched top's netlist
+$(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/synth.v eco/registers.txt scripts/eco_cones.py scripts/netlist.py
+	$(call logged,vrc_top eco1: cones,$(PYTHON) scripts/eco_cones.py $< --registers eco/registers.txt -o $@,$(ECO_BUILD)/cones.log)
+	@cat $(ECO_BUILD)/cones.log
+
+# The ECO round on the routed release database, then the final database and its reports. The
+# round reads the release top's final stage and the partition's views, and the top's modes.
+ECO_STAGE_INPUTS = build/vrc_top/final.odb $(ECO_BUILD)/eco_cones.tcl $(PART_VIEWS) $(SDC_vrc_top) \
+  $(wildcard flow/common/*.tcl) flow/vrc_top_eco1/eco.tcl tools/tools.mk
+ECO_FINAL_INPUTS = $(ECO_BUILD)/eco.odb $(PART_VIEWS) $(SDC_vrc_top) $(wildcard flow/common/*.tcl) \
+  flow/vrc_top_eco1/final.tcl tools/tools.mk
+
+$(ECO_BUILD)/eco.sha256: $(ECO_STAGE_INPUTS) FORCE
+	$(call digest,$(ECO_STAGE_INPUTS),eco)
+
+$(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.def &: $(ECO_BUILD)/eco.sha256
+	$(call logged,vrc_top eco1: eco,env LEVEL=vrc_top OUT=$(ECO_BUILD) START_DB=build/vrc_top/final.odb ECO_CONES=$(ECO_BUILD)/eco_cones.tcl SDC_FILES="$(SDC_vrc_top)" THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/vrc_top_eco1/eco.tcl,$(ECO_BUILD)/eco.log)
+	@test -s $(ECO_BUILD)/eco.odb -a -s $(ECO_BUILD)/eco.def || { echo "vrc_top eco1: eco wrote no database or DEF"; exit 1; }
+
+$(ECO_BUILD)/final.sha256: $(ECO_FINAL_INPUTS) FORCE
+	$(call digest,$(ECO_FINAL_INPUTS),final)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef &: $(ECO_BUILD)/final.sha256
+	$(call logged,vrc_top eco1: final,env LEVEL=vrc_top OUT=$(ECO_BUILD) SDC_FILES="$(SDC_vrc_top)" THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/vrc_top_eco1/final.tcl,$(ECO_BUILD)/final.log)
+	@test -s $(ECO_BUILD)/final.odb -a -s $(ECO_BUILD)/final.def || { echo "vrc_top eco1: final wrote no database or DEF"; exit 1; }
+
+# Netlist and GDS of the ECO top, as for the release levels
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/netlist.tcl
+	$(call logged,vrc_top eco1: netlist,env LEVEL=vrc_top OUT=$(ECO_BUILD) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/netlist.tcl,$(ECO_BUILD)/netlist.log)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def build/vrc_part/final.gds $(PART_VIEWS) flow/gds.py
+	$(call logged,vrc_top eco1: GDS,$(LAYOUT_PYTHON) flow/gds.py $< $@ --lef build/vrc_part/views/vrc_part.lef --cells build/vrc_part/final.gds $(GDS_BLACK_BOXES),$(ECO_BUILD)/gds.log)
+
+runs/vrc_top_eco1_final.png: $(ECO_BUILD)/final.def flow/picture.tcl $(PART_VIEWS)
+	$(call logged,vrc_top eco1: picture,env QT_QPA_PLATFORM=offscreen LEVEL=vrc_top OUT=$(ECO_BUILD) STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl,$(ECO_BUILD)/picture.log)
+
+.PHONY: eco eco-layout
+eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
+eco: eco-layout
