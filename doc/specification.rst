@@ -868,6 +868,113 @@ high, and set done when finished. The port readies stay low while ``bist_run``
 is high. You run BIST with no traffic at the ports and apply ``rst_n`` before
 functional use.
 
+ECO 1: tie rule option
+======================
+
+Release 1.1 is release 1.0 with ECO 1, which lets a voxel hit win a tie against
+the opaque depth. The register ``MERGE`` at ``0x034`` holds the bit
+``HIT_WINS_TIE``, which travels to the core with the rest of the configuration
+and follows the working-copy rule (*Rosebay-VRC interface*, MERGE). With the
+bit at 0 the block behaves as release 1.0, except that an access to ``0x034``
+completes without ``pslverr``. Only the top changes: the partition's RTL,
+netlist, layout and views are the released ones, and no port of either level
+changes. ``ID`` reads as in release 1.0.
+
+The change is made as a production block owner makes a late functional change.
+The released RTL, testbench, model and scripts stay as they are, so ``make``
+still rebuilds the release 1.0 databases. The RTL, testbench and model changes
+are patches in ``eco/``, which ``make eco-sources`` applies to a copy under
+``build/eco1/src``. The patched top is synthesised with the release top's script
+and settings, and the ECO stage (``flow/vrc_top_eco1/eco.tcl``) edits the routed
+release top:
+
+1. The fan-in cones of the registers in ``eco/registers.txt`` are read from the
+   patched netlist, up to register outputs, macro pins and ports.
+2. The new registers are made as scan flops under their synthesis names, and
+   the cones are copied in as new cells. The changed registers take their new
+   cones, and the old gates that then drive nothing are swept.
+3. Each new cell is placed among what it connects to, off the macros and their
+   halos. Fill is removed around those places, every other cell is locked, and
+   the new cells are legalized.
+4. Each new register joins the clock leaf net and scan enable of the nearest
+   scan flop of its own synthesised clock, and is stitched into that flop's chain
+   right after it, so that no chain changes clock domain and no lockup latch is
+   added.
+5. The wires of every net with a new, moved or lost pin are removed and routed
+   again, incrementally, and the rows are filled again under the prefix
+   ``eco1_FILLER_``.
+6. The extracted wires are timed in every mode, and the stage stops on a failing
+   path.
+
+The registers whose next state changes are the MERGE read data
+(``prdata[0]``), ``pslverr``, ``pready_q``, the transfer's ``cfg_dirty`` and
+``cfg_wait``, and the merge's ``s4_replace``. The new ones are
+``hit_wins_tie`` (``pclk``), its bit of the transfer on each side
+(``fwd_hold[49]`` in ``pclk``, ``dst_fwd_data[49]`` in ``clk``) and the working
+copy ``work_hit_wins_tie`` (``clk``). Equivalence of the ECO netlist with the
+patched RTL shows that no other register changed.
+
+The ECO's own sign-off configuration, ``signoff/vrc_top_eco1.toml``, includes
+the top's locked limits and keeps, against the release top, the ports, pins,
+pin order, outline, placement and clock tree. Its exceptions are the four new
+registers, which join the clock tree, and the 110 swept gates. Fill is removed
+and placed again, and the placement check leaves it out. The goals below were
+set from one trial round on a scratch copy of the release database, before the
+first recorded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Trial round
+     - Goal
+   * - cells added
+     - 238
+     - at most 260
+   * - cells removed
+     - 110
+     - at most 120
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+   * - nets rerouted
+     - 818
+     - at most 900
+
+In the trial round the cones held 234 gates behind 157 boundary nets, and the
+four new flops and the gates landed within 1.45 um of their computed places.
+3,292 fill cells were removed, 249 nets were released for routing and the
+router also moved the wires of 569 neighbouring nets. The flow's timing was the
+release's: setup +11.7 ps and hold +6.2 ps in ``func``.
+
+Why not a metal-only change
+---------------------------
+
+A metal-only change keeps the base layers, so every new gate and flop must
+already stand in them as a spare cell. Release 1.0 has none: all 33,748 cells
+of the top serve the function, as the statement of work asks, and its
+remaining sites hold only fill and tap cells. ECO 1 needs four new flops, two
+on each clock, and the synthesised cones bring 234 gates, so it must add
+cells. A later release that wants metal-only changes needs the following.
+
+- Spare groups along the spine, for example one every 50 um beside the APB
+  registers, the configuration transfer and the merge. A group of two scan
+  flops, two each of NAND2, NOR2, AOI22 and INV, an XOR2 and an AO22 takes
+  1.52 um2, so ten groups cost 15 um2 of the top's 150,324 um2.
+- Spare flops on the clock tree of each domain (``clk`` and ``pclk``) and in
+  the scan chains, with their inputs tied and their outputs open, kept by
+  ``dont_touch`` after global placement (a ``dont_touch`` flop stops the clock
+  tree builder, so the flops stay free and the gates are held).
+- A patch cut at nets that equivalence proves equal between the old and new
+  netlists, so that a change such as ECO 1 comes to about 15 gates instead of
+  whole cones, which ten spare groups can serve.
+- An exception in the statement of work for cells that do not yet serve the
+  function.
+
 Sizes and margins
 =================
 

@@ -69,8 +69,9 @@ $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/netlist.tcl
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def build/vrc_part/final.gds $(PART_VIEWS) flow/gds.py
 	$(call logged,vrc_top eco1: GDS,$(LAYOUT_PYTHON) flow/gds.py $< $@ --lef build/vrc_part/views/vrc_part.lef --cells build/vrc_part/final.gds $(GDS_BLACK_BOXES),$(ECO_BUILD)/gds.log)
 
-runs/vrc_top_eco1_final.png: $(ECO_BUILD)/final.def flow/picture.tcl $(PART_VIEWS)
-	$(call logged,vrc_top eco1: picture,env QT_QPA_PLATFORM=offscreen LEVEL=vrc_top OUT=$(ECO_BUILD) STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl,$(ECO_BUILD)/picture.log)
+# Picture of the ECO's cells, highlighted on the top around the tile buffer
+runs/vrc_top_eco1_cells.png: $(ECO_BUILD)/final.def flow/vrc_top_eco1/picture.tcl $(PART_VIEWS)
+	$(call logged,vrc_top eco1: picture,env QT_QPA_PLATFORM=offscreen OUT=$(ECO_BUILD) IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/vrc_top_eco1/picture.tcl,$(ECO_BUILD)/picture.log)
 
 .PHONY: eco eco-layout
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
