@@ -500,11 +500,25 @@ Merge rule
 ----------
 
 A hit with time ``t`` and record ``r`` replaces the stored pixel when
-``t < depth``, or when ``t == depth``, the stored record's bit 31 is 1 and
-``r < record`` (as unsigned 32-bit values). Miss messages write nothing. The
-stored pixel is thus the smallest ``(t, record)`` pair of the opaque depth (with
-record zero) and all hits on the pixel, so the result does not depend on the
-order or timing of the hits. The opaque depth wins a tie against a voxel hit.
+``t < depth``, or when ``t == depth`` and one of these holds:
+
+- The stored record's bit 31 is 1 (a voxel hit is stored) and ``r < record``,
+  as unsigned 32-bit values.
+- The stored record's bit 31 is 0 (the opaque depth is stored) and
+  ``MERGE.HIT_WINS_TIE`` is 1.
+
+Miss messages write nothing. With ``HIT_WINS_TIE`` at 0, its reset value, the
+opaque depth wins a tie against a voxel hit, as in release 1.0. With the bit at
+1 the hit wins it. Two hits at equal ``t`` keep the smaller record in either
+case.
+
+The stored pixel is the least candidate in the total order
+``(t, class, record)``, taken over the opaque depth (with record zero) and all
+hits on the pixel. The class of the opaque depth is 0 and that of a hit is 1
+when ``HIT_WINS_TIE`` is 0, and the other way round when it is 1. Because the
+order is total and the bit is fixed for the tile, the result does not depend on
+the order or timing of the hits. A hit's ``t`` is always below ``T_INF``, so a
+pixel without opaque depth (``T_INF``) is never tied.
 
 Hit message
 ===========
@@ -673,15 +687,15 @@ an RO register completes with ``pslverr`` high and has no effect.
 - A read of ``STATUS`` or of a ``TILE_*`` register takes a snapshot of the core
   value through a request/acknowledge handshake, so ``pready`` comes a few
   ``pclk`` cycles late.
-- A write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` waits until the core has
-  taken the new values, which takes a few ``pclk`` cycles.
+- A write to ``DENSITY``, ``STEP_LIMIT``, ``T_FAR`` or ``MERGE`` waits until
+  the core has taken the new values, which takes a few ``pclk`` cycles.
 - While the core is in reset, as seen in ``pclk``, all transfers wait.
 - While ``presetn`` is low, ``pready`` is low and no transfer completes.
 
-A write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` starts a configuration
-transfer that carries all three registers to the core. The write completes only
-after the core has acknowledged that transfer, so the core holds the new values
-when you see ``pready``. When a transfer is already in flight, the write waits
+A write to ``DENSITY``, ``STEP_LIMIT``, ``T_FAR`` or ``MERGE`` starts a
+configuration transfer that carries all four registers to the core. The write
+completes only after the core has acknowledged that transfer, so the core holds
+the new values when you see ``pready``. When a transfer is already in flight, the write waits
 for it and then for a new one with the registers' values at that time. If the
 core is reset during the wait, the write completes after the reset, once the
 core has taken the configuration that is sent to it again.
@@ -753,6 +767,10 @@ Between the two the order is free.
      - ``TILE_CYCLES``
      - RO
      - cycles of the last tile
+   * - ``0x034``
+     - ``MERGE``
+     - RW
+     - tie rule of the merge, from release 1.1
 
 Reset values of the ``pclk`` registers apply after ``presetn``. The core values
 read through ``STATUS`` and the ``TILE_*`` registers are reset by ``rst_n``.
@@ -1041,6 +1059,60 @@ TILE_SAMPLES to TILE_CYCLES (0x020 to 0x030)
 The four sums are updated when a tile is resolved, and ``TILE_CYCLES`` when its
 first result beat is valid.
 
+MERGE (0x034)
+-------------
+
+``MERGE`` is new in release 1.1. It selects which candidate keeps a pixel when
+a voxel hit has the same ``t`` as the opaque depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 16 44
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - [0]
+     - ``HIT_WINS_TIE``
+     - RW
+     - 0
+     - 1 gives a tie between a voxel hit and the opaque depth to the hit
+   * - [31:1]
+     -
+     - RO
+     - 0
+     - reserved
+
+The bit is written through byte lane 0. A write to ``MERGE`` starts the
+configuration transfer and completes when the core has taken it, as a write to
+``DENSITY`` does. The core runs each tile with the bit of its working copy, so a
+write applies to a tile by the same rule as the other configuration fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tie at equal ``t``
+     - ``HIT_WINS_TIE`` = 0
+     - ``HIT_WINS_TIE`` = 1
+   * - voxel hit and opaque depth
+     - opaque depth, record 0
+     - voxel hit
+   * - two voxel hits
+     - smaller record
+     - smaller record
+
+The full rule is given in Results, Merge rule.
+
+Release 1.0 does not decode ``0x034``. There an access to it completes with
+``pslverr`` high, reads 0 and has no effect, so a driver written for release
+1.0 cannot set the bit by accident. With the bit at 0, release 1.1 behaves as
+release 1.0 at every port in every cycle, except that an access to ``0x034``
+completes without ``pslverr``. ``ID`` reads the same in both releases, so you
+can tell them apart by reading ``MERGE``.
+
 Interrupts
 ==========
 
@@ -1177,9 +1249,10 @@ follows.
    * - Case
      - Outcome
    * - Two hits on one pixel, from one or several partitions
-     - Both are merged by the merge rule. The result is the same in any order
-       and at any distance in time, and the merge pipeline gives the same
-       result as merging them one at a time.
+     - Both are merged by the merge rule, with the tile's ``HIT_WINS_TIE``.
+       The result is the same in any order and at any distance in time, and
+       the merge pipeline gives the same result as merging them one at a
+       time.
    * - A fill beat while rays of the previous tile march
      - The first fill beat of a tile is not accepted until the previous tile
        is resolved and no partition is busy. No bank or map macro is written
@@ -1187,7 +1260,8 @@ follows.
    * - A ray offered before its tile's last fill beat
      - Not accepted. A partition starts a ray only after it has written the
        tile's last fill beat.
-   * - An APB write to ``DENSITY``, ``STEP_LIMIT`` or ``T_FAR`` and a tile
+   * - An APB write to ``DENSITY``, ``STEP_LIMIT``, ``T_FAR`` or ``MERGE``
+       and a tile
      - A write that completes before the tile's first fill beat is accepted
        applies to the tile. A write that completes 5 ``pclk`` cycles or more
        after that beat applies to the next tile. Between the two the order is

@@ -76,3 +76,13 @@ runs/vrc_top_eco1_cells.png: $(ECO_BUILD)/final.def flow/vrc_top_eco1/picture.tc
 .PHONY: eco eco-layout
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
 eco: eco-layout
+
+# The patched reference model's tests, and the ECO's cases written again by its generator, which
+# must equal the committed ones
+.PHONY: eco-model
+eco-model: $(ECO_SRC)/.patched
+	@rm -rf build/eco1/cases
+	@mkdir -p build/eco1/cases
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --eco-cases build/eco1/cases
+	@diff -r -q build/eco1/cases eco/cases || { echo "eco1: eco/cases differ from what the patched generator writes"; exit 1; }
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
