@@ -83,7 +83,10 @@
       "+test=apb",
       "+test=tap",
       "+test=order",
-      "+test=review"
+      "+test=review",
+      "+test=ties",
+      "+test=tie_window",
+      "+test=tie_reset"
     ]
   },
   "spec": "doc/specification.rst",
