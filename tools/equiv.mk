@@ -1,6 +1,7 @@
 # Equivalence of the netlists with the RTL
 
 EQUIV_LEVELS := vrc_part vrc_top
+EQUIV_ECO := vrc_top_eco1
 EQUIV_PYTHON := $(or $(PYTHON),python3)
 EQUIV_THREADS := $(or $(THREADS),4)
 
@@ -17,6 +18,11 @@ EQUIV_LIBS := $(foreach threshold,RVT LVT SLVT, \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(threshold)_SS_nldm_220123.lib) \
   $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram7_256x32.lib
 
+# Top module of each level. The ECO top is still the module vrc_top.
+EQUIV_TOP_vrc_part := vrc_part
+EQUIV_TOP_vrc_top := vrc_top
+EQUIV_TOP_vrc_top_eco1 := vrc_top
+
 # Job settings by level. Scan outputs carry the chains, which the RTL lacks, so they are left
 # out on both sides, and scan_en is held low. The top makes its own test_mode in the TAP.
 EQUIV_UNCHECKED_PORTS := scan_out
@@ -27,6 +33,9 @@ EQUIV_CONSTANTS_vrc_part := scan_en: 0, test_mode: 0
 EQUIV_CONSTANTS_vrc_top := scan_en: 0
 EQUIV_CONTROL_RULE_vrc_part := on
 EQUIV_CONTROL_RULE_vrc_top := off
+EQUIV_BOXES_vrc_top_eco1 := $(EQUIV_BOXES_vrc_top)
+EQUIV_CONSTANTS_vrc_top_eco1 := $(EQUIV_CONSTANTS_vrc_top)
+EQUIV_CONTROL_RULE_vrc_top_eco1 := $(EQUIV_CONTROL_RULE_vrc_top)
 EQUIV_WALL_S := 900
 EQUIV_MEMORY_GB := 16
 
@@ -35,47 +44,89 @@ equiv_design = $(shell $(EQUIV_PYTHON) -c 'import json; d = json.load(open("desi
 equiv_comma := ,
 equiv_space := $(subst ,, )
 equiv_join = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(1)))
-$(foreach level,$(EQUIV_LEVELS),$(eval EQUIV_RTL_$(level) := $(call equiv_design,$(level)," ".join(d["files"]))))
-$(foreach level,$(EQUIV_LEVELS),$(eval EQUIV_CLOCKS_$(level) := $(call equiv_join,$(call equiv_design,$(level)," ".join(clock["port"] for clock in d["clocks"])))))
+$(foreach level,$(EQUIV_LEVELS) $(EQUIV_ECO),$(eval EQUIV_RTL_$(level) := $(call equiv_design,$(level)," ".join(d["files"]))))
+$(foreach level,$(EQUIV_LEVELS) $(EQUIV_ECO),$(eval EQUIV_CLOCKS_$(level) := $(call equiv_join,$(call equiv_design,$(level)," ".join(clock["port"] for clock in d["clocks"])))))
 
-.PHONY: equiv equiv-synth equiv-mutant
+# Source prerequisites of each reference. The ECO's patched copy is written by one rule, which
+# touches its .patched file, so the reference waits for that rule rather than for each file.
+EQUIV_SOURCES_vrc_part := $(EQUIV_RTL_vrc_part)
+EQUIV_SOURCES_vrc_top := $(EQUIV_RTL_vrc_top)
+EQUIV_SOURCES_vrc_top_eco1 := build/eco1/src/.patched
+
+.PHONY: equiv equiv-synth equiv-mutant eco-equiv eco-equiv-release
 
 # Reference of each level: the RTL as word-level cells, with the partition and SRAMs as boxes
 define equiv_reference_rule
-build/equiv/$(1)/ref.v: $$(EQUIV_RTL_$(1)) designs/$(1).json tools/equiv.mk
+build/equiv/$(1)/ref.v: $$(EQUIV_SOURCES_$(1)) designs/$(1).json tools/equiv.mk
 	@mkdir -p $$(@D)
 	@echo "$(1): equivalence reference"
-	@$$(SYNTH) ref --top $(1) $$(EQUIV_LIBS:%=--lib %) $$(EQUIV_BOXES_$(1):%=--blackbox %) \
+	@$$(SYNTH) ref --top $$(EQUIV_TOP_$(1)) $$(EQUIV_LIBS:%=--lib %) $$(EQUIV_BOXES_$(1):%=--blackbox %) \
 	  $$(EQUIV_UNCHECKED_PORTS:%=--remove-port %) --threads $$(EQUIV_THREADS) \
 	  --findings $$(@D)/ref.findings -o $$@ $$(EQUIV_RTL_$(1)) > $$(@D)/ref.log 2>&1 || \
 	  { tail -n 20 $$(@D)/ref.log; echo "$(1): equivalence reference failed, see $$(@D)/ref.log"; exit 1; }
 endef
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_reference_rule,$(level))))
+$(foreach level,$(EQUIV_LEVELS) $(EQUIV_ECO),$(eval $(call equiv_reference_rule,$(level))))
 
-# One check: level, name, netlist, expected verdict, options of the netlist copy. eqcheck wants
-# its inputs one folder below the folder that it runs in, as copies.
+# One check: level, name, netlist, expected verdict, options of the netlist copy, the synthesis
+# folder whose stages guide the search, and a command run after a verdict as expected. eqcheck
+# wants its inputs one folder below the folder that it runs in, as copies.
 define equiv_check_rule
-build/equiv/$(1)/$(2)/result: build/equiv/$(1)/ref.v build/$(1)/$(3) build/$(1)/synth.v \
+build/equiv/$(1)/$(2)/result: build/equiv/$(1)/ref.v $(3) $(6)/synth.v \
     scripts/equiv_netlist.py tools/equiv.yaml tools/equiv_run.sh tools/equiv.mk
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)/in $$(@D)/out
 	@cp build/equiv/$(1)/ref.v build/equiv/$(1)/ref.v.boxes $$(@D)/in/
-	@cp -r build/$(1)/synth_stages $$(@D)/in/stages
-	@$$(EQUIV_PYTHON) scripts/equiv_netlist.py build/$(1)/$(3) $$(@D)/in/net.v --top $(1) \
+	@cp -r $(6)/synth_stages $$(@D)/in/stages
+	@$$(EQUIV_PYTHON) scripts/equiv_netlist.py $(3) $$(@D)/in/net.v --top $$(EQUIV_TOP_$(1)) \
 	  $$(EQUIV_UNCHECKED_PORTS:%=--remove-port %) $$(EQUIV_PHYSICAL_CELLS:%=--drop-cells '%') $(5)
-	@sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$$(call equiv_join,$$(EQUIV_LIBS:%='%'))|" \
+	@sed -e 's|@TOP@|$$(EQUIV_TOP_$(1))|' -e "s|@LIBS@|$$(call equiv_join,$$(EQUIV_LIBS:%='%'))|" \
 	  -e 's|@CLOCKS@|$$(EQUIV_CLOCKS_$(1))|' -e 's|@CONSTANTS@|$$(EQUIV_CONSTANTS_$(1))|' \
 	  -e 's|@CONTROL_RULE@|$$(EQUIV_CONTROL_RULE_$(1))|' -e 's|@WALL@|$$(EQUIV_WALL_S)|' \
 	  -e 's|@MEMORY@|$$(EQUIV_MEMORY_GB)|' -e 's|@THREADS@|$$(EQUIV_THREADS)|' tools/equiv.yaml > $$(@D)/job.yaml
-	@EQ="$$(EQ)" EQ_FLAGS="$$(EQ_FLAGS)" tools/equiv_run.sh $$(@D) $(4) "$(1) $(2)"
+	@EQ="$$(EQ)" EQ_FLAGS="$$(EQ_FLAGS)" tools/equiv_run.sh $$(@D) $(4) "$(1) $(2)"$(if $(7), && $(7))
 endef
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_check_rule,$(level),final,final.v,equivalent,)))
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_check_rule,$(level),synth,synth.v,equivalent,)))
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_check_rule,$(level),final,build/$(level)/final.v,equivalent,,build/$(level))))
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_check_rule,$(level),synth,build/$(level)/synth.v,equivalent,,build/$(level))))
 
 # A copy of the top's routed netlist with one gate at an output port swapped for its complement,
 # which the check must find
-$(eval $(call equiv_check_rule,vrc_top,mutant,final.v,different,--mutate))
+$(eval $(call equiv_check_rule,vrc_top,mutant,build/vrc_top/final.v,different,--mutate,build/vrc_top))
 
 equiv: $(EQUIV_LEVELS:%=build/equiv/%/final/result)
 equiv-synth: $(EQUIV_LEVELS:%=build/equiv/%/synth/result)
 equiv-mutant: build/equiv/vrc_top/mutant/result
+
+# ECO 1 top against the patched RTL: the netlist of the ECO database and the patched top's
+# synthesis. Until the ECO database exists, EQUIV_ECO_NETLIST=build/vrc_top_eco1/synth.v stands
+# in for its netlist. The release 1.0 top netlist must differ, because it lacks MERGE.
+EQUIV_ECO_NETLIST ?= build/vrc_top_eco1/final.v
+
+# Fail a pass that leaves any compare point open, skipped or one-sided, or that drops instances
+equiv_points = $(EQUIV_PYTHON) -c 'import json, sys; \
+  report = json.load(open(sys.argv[1])); comparison = report["comparison"]; counted = report["counted"]; \
+  left = ["%s %s %d" % (design["role"], kind, count) for design in report["designs"] \
+    for kind, count in list(design["compare_points"].items()) + list(design["compare_points"]["skipped"].items()) \
+    if kind in ("open", "agreed_open", "one_sided", "broken", "cell_mismatch", "unconnected", "no_driver", \
+      "multi_driver", "combinational_loop", "opaque_internal") and count]; \
+  left += ["instances dropped %s" % counted["instances_dropped"]] if any(counted["instances_dropped"]) else []; \
+  left += ["sinks let off %d" % counted["sinks_let_off"]] if counted["sinks_let_off"] else []; \
+  left += ["%d of %d points compared" % (comparison["compare_points_compared"], comparison["compare_points_comparable"])] \
+    if comparison["compare_points_compared"] != comparison["compare_points_comparable"] else []; \
+  print("  %d of %d points compared, %d outputs and %d box pins, registers %d and %d; not compared: %s" % ( \
+    comparison["compare_points_compared"], comparison["compare_points_comparable"], counted["outputs_compared"], \
+    counted["box_pins_compared"], *counted["stores"], ", ".join(left) or "none")); \
+  sys.exit(1 if left else 0)' $(1)/out/report.json
+
+$(eval $(call equiv_check_rule,vrc_top_eco1,final,$(EQUIV_ECO_NETLIST),equivalent,,build/vrc_top_eco1,$$(call equiv_points,$$(@D))))
+$(eval $(call equiv_check_rule,vrc_top_eco1,synth,build/vrc_top_eco1/synth.v,equivalent,,build/vrc_top_eco1,$$(call equiv_points,$$(@D))))
+$(eval $(call equiv_check_rule,vrc_top_eco1,release,build/vrc_top/final.v,different,,build/vrc_top))
+
+# Record which netlist the ECO check read, so that a result of the stand-in is redone for the
+# real netlist
+build/equiv/vrc_top_eco1/netlist.name: FORCE
+	@mkdir -p $(@D)
+	@echo '$(EQUIV_ECO_NETLIST)' | cmp -s - $@ || echo '$(EQUIV_ECO_NETLIST)' > $@
+build/equiv/vrc_top_eco1/final/result: build/equiv/vrc_top_eco1/netlist.name
+
+eco-equiv: $(addprefix build/equiv/vrc_top_eco1/,final/result synth/result release/result)
+eco-equiv-release: build/equiv/vrc_top_eco1/release/result
