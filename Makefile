@@ -185,17 +185,26 @@ signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 
 # Whole runs renew runs/signoff.csv, which you commit after a change that moves the figures.
 # SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS. Every
-# project check runs, and the last line counts those that failed.
+# project check runs, and the last line counts those that failed. The ECO 1 top is signed off
+# after both release levels.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists
+PROJECT_CHECKS ?= own-checks gate-sims unit-sims equiv flow-audit
+ECO_PROJECT_CHECKS ?= eco-checks eco-gate-sims eco-equiv eco-partition eco-model
+signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists eco-sources \
+    build/vrc_top_eco1/final.gds build/vrc_top_eco1/final.v
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
-	@failed=0; for check in own-checks gate-sims unit-sims equiv flow-audit; do \
+	$(SIGNOFF) run signoff/vrc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top_eco1
+	@failed=0; for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; \
 	  else echo "== $$check: FAIL"; failed=$$((failed + 1)); fi; \
-	done; echo "project checks: $$failed failed"; [ $$failed -eq 0 ]
+	done; \
+	echo "== eco-legacy-bench, not counted: the release bench on the ECO, whose apb run fails at 0x034 on purpose"; \
+	if $(MAKE) --no-print-directory eco-legacy-bench; then echo "== eco-legacy-bench: pass"; \
+	else echo "== eco-legacy-bench: FAIL, $$(cat $(LEGACY_BENCH)/summary.txt 2>/dev/null || echo 'no summary')"; fi; \
+	echo "project checks: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks of the routed levels
 include scripts/checks.mk
@@ -204,11 +213,13 @@ include scripts/gatesim.mk
 include scripts/unit.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 # Continuous integration: every step runs, and the last line counts them. Coverage is
 # measured on the top's bench, which also runs every partition.
 CI_CHECKS ?= lock,design,bench
 CI_CHECKS_TOP ?= lock,design,bench,coverage
+CI_CHECKS_ECO ?= lock,design,bench
 ci:
 	@passed=0; failed=0; \
 	step() { label=$$1; shift; echo "== $$label"; \
@@ -216,7 +227,10 @@ ci:
 	  else failed=$$((failed + 1)); echo "== $$label: FAIL"; fi; }; \
 	step "partition design and bench" $(SIGNOFF) run signoff/vrc_part.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_vrc_part; \
 	step "top design, bench and coverage" $(SIGNOFF) run signoff/vrc_top.toml --only $(CI_CHECKS_TOP) -j $(THREADS) --out build/signoff/ci_vrc_top; \
+	step "ECO 1 top sources, design and bench" sh -c '$(MAKE) --no-print-directory eco-sources && \
+	  $(SIGNOFF) run signoff/vrc_top_eco1.toml --only $(CI_CHECKS_ECO) -j $(THREADS) --out build/signoff/ci_vrc_top_eco1'; \
 	step "reference model" $(MAKE) --no-print-directory model; \
+	step "ECO 1 reference model and cases" $(MAKE) --no-print-directory eco-model; \
 	step "flow" $(MAKE) --no-print-directory flow netlists; \
 	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
 	step "equivalence" $(MAKE) --no-print-directory equiv; \

@@ -30,6 +30,28 @@ foreach {delay check} {max setup min hold} {
     -fields {slew cap fanout} -digits 1 > $out/${session}_$check.rpt
 }
 
+# Worst setup path that ends in the merge, whose cells the flat netlist names u_merge.*
+set merge_cells [get_cells -quiet {u_merge.* u_merge/*}]
+set merge_paths {}
+if {[llength $merge_cells]} {
+  set merge_paths [find_timing_paths -path_delay max -to $merge_cells -group_path_count 1 -sort_by_slack]
+}
+if {[llength $merge_paths] == 0} {
+  puts $summary "merge_setup none [llength $merge_cells] cells"
+} else {
+  set path [lindex $merge_paths 0]
+  foreach candidate $merge_paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
+  puts $summary [format "merge_setup slack %.1f from %s to %s cells %d" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [llength $merge_cells]]
+  puts [format "%s: worst setup into u_merge %.1f ps" $session [get_property $path slack]]
+  report_checks -path_delay max -to $merge_cells -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out/${session}_merge_setup.rpt
+}
+
 # List the endpoints that no constraint reaches
 check_setup -unconstrained_endpoints -verbose > $out/${session}_unconstrained.txt
 puts $summary "unconstrained_report $out/${session}_unconstrained.txt"

@@ -216,7 +216,7 @@ def scan_job(args, sources):
     say(f"scan: {len(ordered)} chains of {min(lengths)} to {max(lengths)} flops, "
         f"{sum(chain['latches'] for _, chain in ordered)} lockup latches, listed in {folder / 'chains.txt'}")
 
-    bench = [*sources, str(ROOT / "tb/vrc_tap_driver.sv"), str(ROOT / "tb/vrc_scan_tb.sv")]
+    bench = [*sources, str(args.benches / "vrc_tap_driver.sv"), str(args.benches / "vrc_scan_tb.sv")]
     code, lines, seconds = run_simulation(args, "scan", "shift", bench, [])
     good = verdict(code, lines, "SCAN")
     failed_chains = [line for line in lines if re.match(r"scan: chain \d+ FAIL", line)]
@@ -282,7 +282,7 @@ def bist_job(args, sources):
     ], [args.top_netlist, args.part_netlist])
     say(f"bist: done probe {done_flops[0]}, bad memory {macro_path} rd_out[{bit}] stuck at {value} (status bit {stuck_bit})")
 
-    bench = [*sources, str(ROOT / "tb/vrc_tap_driver.sv"), str(ROOT / "tb/vrc_bist_tb.sv")]
+    bench = [*sources, str(args.benches / "vrc_tap_driver.sv"), str(args.benches / "vrc_bist_tb.sv")]
     code, lines, seconds = run_simulation(args, "bist", "march", bench, [f"+limit_cycles={BIST_LIMIT_CYCLES}"])
     good = verdict(code, lines, "BIST")
     cycles = [line.removeprefix("bist: ") for line in lines if line.startswith("bist: all engines done after")]
@@ -302,7 +302,7 @@ def bist_job(args, sources):
 
 # Unknown control outputs after reset, in four states
 def xcheck_job(args, sources):
-    bench = [*sources, str(ROOT / "tb/vrc_tap_driver.sv"), str(ROOT / "tb/vrc_xcheck_tb.sv")]
+    bench = [*sources, str(args.benches / "vrc_tap_driver.sv"), str(args.benches / "vrc_xcheck_tb.sv")]
     code, lines, seconds = run_simulation(args, "xcheck", "reset", bench, [])
     good = verdict(code, lines, "XCHECK")
     results = [f"control outputs after the resets at their minimum lengths: {'pass' if good else 'FAIL'} ({seconds:.1f} s)"]
@@ -325,6 +325,7 @@ def main():
     parser.add_argument("--top-netlist", type=Path, default=ROOT / "build/vrc_top/final.v")
     parser.add_argument("--part-netlist", type=Path, default=ROOT / "build/vrc_part/final.v")
     parser.add_argument("--out", type=Path, default=ROOT / "build/gsim")
+    parser.add_argument("--benches", type=Path, default=ROOT / "tb", help="the folder of the gate-level testbenches")
     parser.add_argument("--models", type=Path, default=ROOT / "models", help="hand-written models of macros and cells")
     parser.add_argument("--liberty-dir", type=Path, default=cell_models.default_library_directory())
     parser.add_argument("--simulator", help="simulator command (default: SIM and SIM_FLAGS of tools/tools.mk)")
@@ -332,6 +333,7 @@ def main():
     parser.add_argument("--stuck", default="u_part2/u_bank5:37:0", help="bad memory: MACRO:BIT:VALUE, MACRO as u_partN/u_bankM or u_recordM")
     args = parser.parse_args()
     args.out = args.out.resolve()
+    args.benches = args.benches.resolve()
 
     jobs = list(JOBS) if "all" in args.jobs else list(dict.fromkeys(args.jobs))
     summary = []

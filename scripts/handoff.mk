@@ -19,7 +19,15 @@ HANDOFF_BUILD ?= build
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_SDC_ROOT ?= .
 
-.PHONY: handoff handoff-files handoff-sdc handoff-views handoff-test handoff-check handoff-manifest
+# The folder under both that holds the top, the partition's hand-off files that the top reads,
+# and the inputs of the TAP sequences
+HANDOFF_TOP_DESIGN ?= vrc_top
+HANDOFF_PART ?= $(HANDOFF)/vrc_part
+HANDOFF_TEST_LEVELS ?= vrc_part vrc_top
+HANDOFF_BIST_LOG ?= build/gsim/bist/march.log
+HANDOFF_TAP_RTL ?= rtl/vrc_tap.sv
+
+.PHONY: handoff handoff-files handoff-sdc handoff-views handoff-test handoff-check handoff-manifest handoff-eco1
 handoff-sdc handoff-views: THREADS = $(HANDOFF_THREADS)
 
 # Every view, checked against the sign-off runs
@@ -30,12 +38,13 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-test
 	@$(MAKE) --no-print-directory handoff-manifest
 	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-eco1
 
 # Layouts, netlists, wires and the partition's views, once the sign-off runs are seen to match
 handoff-files:
 	@rm -rf $(HANDOFF) $(HANDOFF_CHECK)
 	$(PYTHON) scripts/handoff_files.py collect --out $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF) \
-	  --sdc-root $(HANDOFF_SDC_ROOT)
+	  --sdc-root $(HANDOFF_SDC_ROOT) --levels $(HANDOFF_LEVELS) --top-design $(HANDOFF_TOP_DESIGN)
 
 # One file for each level, mode and corner, with the port delays resolved from the registers
 # that the sign-off runs counted them from. The top's sessions read the partition's model of
@@ -45,12 +54,12 @@ handoff-sdc:
 	@label="$$(sed -n 's/^source //p' $(HANDOFF)/SOURCES)"; \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$${level}_$${mode}_$$corner; log=$(HANDOFF)/logs/sdc_$$name.log; \
-	  part=; if [ $$level = vrc_top ]; then \
-	    part="PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib PART_LEF=$(HANDOFF)/vrc_part/vrc_part.lef"; fi; \
+	  design=$$level; part=; if [ $$level = vrc_top ]; then design=$(HANDOFF_TOP_DESIGN); \
+	    part="PART_LIB=$(HANDOFF_PART)/vrc_part_$$corner.lib PART_LEF=$(HANDOFF_PART)/vrc_part.lef"; fi; \
 	  echo "$$name: constraints"; \
-	  env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level DATABASE=$(HANDOFF_BUILD)/$$level/final.odb \
+	  env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level DATABASE=$(HANDOFF_BUILD)/$$design/final.odb \
 	    SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef $$part SDC_ROOT=$(HANDOFF_SDC_ROOT) \
-	    REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$$level/timing/$$mode/$$corner/effective.sdc \
+	    REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$$design/timing/$$mode/$$corner/effective.sdc \
 	    SOURCE_LABEL="the final database of $$label" $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl > $$log 2>&1 || \
 	    { tail -n 20 $$log; echo "$$name: constraints failed, see $$log"; exit 1; }; \
 	done; done; done
@@ -62,17 +71,18 @@ handoff-views:
 	  log=$(HANDOFF)/logs/views_vrc_top_$$corner.log; \
 	  lef=0; if [ $$corner = SS ]; then lef=1; fi; \
 	  echo "vrc_top: model at $$corner"; \
-	  env LEVEL=vrc_top CORNER=$$corner OUT=$(HANDOFF)/vrc_top DATABASE=$(HANDOFF_BUILD)/vrc_top/final.odb \
-	    SPEF=$(HANDOFF)/vrc_top/vrc_top_$$corner.spef PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib \
-	    PART_LEF=$(HANDOFF)/vrc_part/vrc_part.lef SDC=$(HANDOFF)/vrc_top/vrc_top_func_$$corner.sdc WRITE_LEF=$$lef \
+	  env LEVEL=vrc_top CORNER=$$corner OUT=$(HANDOFF)/vrc_top DATABASE=$(HANDOFF_BUILD)/$(HANDOFF_TOP_DESIGN)/final.odb \
+	    SPEF=$(HANDOFF)/vrc_top/vrc_top_$$corner.spef PART_LIB=$(HANDOFF_PART)/vrc_part_$$corner.lib \
+	    PART_LEF=$(HANDOFF_PART)/vrc_part.lef SDC=$(HANDOFF)/vrc_top/vrc_top_func_$$corner.sdc WRITE_LEF=$$lef \
 	    $(PNR) $(PNR_FLAGS) scripts/handoff_views.tcl > $$log 2>&1 || \
 	    { tail -n 20 $$log; echo "vrc_top: model at $$corner failed, see $$log"; exit 1; }; \
 	done
 
 # Scan chains in shift order and the TAP sequences
 handoff-test:
-	$(PYTHON) scripts/handoff_test.py --part-netlist $(HANDOFF)/vrc_part/vrc_part.v \
-	  --top-netlist $(HANDOFF)/vrc_top/vrc_top.v --out $(HANDOFF)
+	$(PYTHON) scripts/handoff_test.py --part-netlist $(HANDOFF_PART)/vrc_part.v \
+	  --top-netlist $(HANDOFF)/vrc_top/vrc_top.v --out $(HANDOFF) --levels $(HANDOFF_TEST_LEVELS) \
+	  --bist-log $(HANDOFF_BIST_LOG) --tap-rtl $(HANDOFF_TAP_RTL)
 
 # The netlist, wires and constraints of each mode read back in a fresh session, a thread each
 # and as many sessions at once as threads. A session that fails leaves its log and exit status
@@ -82,7 +92,7 @@ $(HANDOFF_CHECK)/%.status: FORCE
 	@mkdir -p $(@D)
 	@mode=$(filter $(HANDOFF_MODES),$(subst _, ,$*)); corner=$(filter $(HANDOFF_CORNERS),$(subst _, ,$*)); \
 	level=$(patsubst %_$(filter $(HANDOFF_MODES),$(subst _, ,$*))_$(filter $(HANDOFF_CORNERS),$(subst _, ,$*)),%,$*); \
-	part=; if [ $$level = vrc_top ]; then part="PART_LIB=$(HANDOFF)/vrc_part/vrc_part_$$corner.lib"; fi; \
+	part=; if [ $$level = vrc_top ]; then part="PART_LIB=$(HANDOFF_PART)/vrc_part_$$corner.lib"; fi; \
 	echo "$*: timing the hand-off"; \
 	env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/$$level/$$level.v \
 	  SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef SDC=$(HANDOFF)/$$level/$*.sdc $$part \
@@ -92,9 +102,27 @@ $(HANDOFF_CHECK)/%.status: FORCE
 handoff-check:
 	@rm -rf $(HANDOFF_CHECK)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_SESSIONS)
-	@{ $(PYTHON) scripts/handoff_check.py $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --sources $(HANDOFF)/SOURCES; \
+	@{ $(PYTHON) scripts/handoff_check.py $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --sources $(HANDOFF)/SOURCES \
+	  --levels $(HANDOFF_LEVELS) --top-design $(HANDOFF_TOP_DESIGN); \
 	  echo $$? > $(HANDOFF_CHECK)/verdict.status; } | tee $(HANDOFF_CHECK)/verdict.txt; exit $$(cat $(HANDOFF_CHECK)/verdict.status)
 
 # Sizes and digests of every file
 handoff-manifest:
 	$(PYTHON) scripts/handoff_files.py manifest --out $(HANDOFF)
+
+# The ECO 1 top beside the release views: the same steps on its final database and sign-off
+# run, with the release partition's hand-off files, its own gate-level BIST run and the ECO's
+# copy of the TAP
+ECO_BUILD ?= build/vrc_top_eco1
+ECO_SRC ?= build/eco1/src
+ECO_GSIM_OUT ?= build/gsim_eco1
+HANDOFF_ECO ?= $(HANDOFF)/vrc_top_eco1
+HANDOFF_ECO_SETTINGS = HANDOFF=$(HANDOFF_ECO) HANDOFF_CHECK=$(HANDOFF_CHECK)_eco1 HANDOFF_LEVELS=vrc_top \
+  HANDOFF_TOP_DESIGN=$(notdir $(ECO_BUILD)) HANDOFF_PART=$(HANDOFF_PART) HANDOFF_TEST_LEVELS=vrc_top \
+  HANDOFF_BIST_LOG=$(ECO_GSIM_OUT)/bist/march.log HANDOFF_TAP_RTL=$(ECO_SRC)/rtl/vrc_tap.sv
+
+handoff-eco1:
+	@echo "eco1: hand-off of $(HANDOFF_BUILD)/$(notdir $(ECO_BUILD)) in $(HANDOFF_ECO)"
+	@for step in handoff-files handoff-sdc handoff-views handoff-test handoff-manifest handoff-check; do \
+	  $(MAKE) --no-print-directory $$step $(HANDOFF_ECO_SETTINGS) || exit 1; \
+	done

@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--sources", type=Path, default=ROOT / "build/handoff/SOURCES",
                         help="the hand-off's list of the sign-off runs it was built from")
     parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--top-design", default="vrc_top", help="the sign-off run of the top, such as an ECO's")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
@@ -119,14 +120,15 @@ def main():
           f"with the sign-off runs in {args.signoff}, within {args.tolerance:g} ps", flush=True)
 
     for level in args.levels:
-        path = args.signoff / level / "report.json"
+        design = args.top_design if level == "vrc_top" else level
+        path = args.signoff / design / "report.json"
         try:
             current = hashlib.sha256(path.read_bytes()).hexdigest()
             expected = signoff_slacks(path)
         except (OSError, Unreadable) as error:
             report.item(f"{level}/signoff", False, str(error))
             continue
-        same = built.get(level) == current
+        same = built.get(design) == current
         report.item(f"{level}/signoff", same, f"{path} is the run the hand-off was built from" if same
                     else f"{path} is not the run the hand-off was built from; build the hand-off again")
         for mode in args.modes:

@@ -62,15 +62,16 @@ def collect(args):
     views that come from them."""
     build, out, signoff = args.build, args.out, args.signoff
     sources = []
-    for level in LEVELS:
-        say(f"{level}: checking the final database against the sign-off run in {signoff / level}")
-        report, verdict, inputs = signoff_report(signoff, level)
-        database = need(build / level / "final.odb")
-        netlist = need(build / level / "final.v")
+    for level in args.levels:
+        design = args.top_design if level == "vrc_top" else level
+        say(f"{level}: checking the final database against the sign-off run in {signoff / design}")
+        report, verdict, inputs = signoff_report(signoff, design)
+        database = need(build / design / "final.odb")
+        netlist = need(build / design / "final.v")
         if netlist.stat().st_mtime < database.stat().st_mtime:
             raise HandoffError(f"{netlist} is older than {database}; write it with make netlists")
-        files = {f"build/{level}/final.def": need(build / level / "final.def"),
-                 f"build/{level}/final.gds": need(build / level / "final.gds")}
+        files = {f"build/{design}/final.def": need(build / design / "final.def"),
+                 f"build/{design}/final.gds": need(build / design / "final.gds")}
         files.update({f"constraints/{level}_{mode}.sdc": need(args.sdc_root / "constraints" / f"{level}_{mode}.sdc") for mode in MODES})
         if level == "vrc_top":
             files["build/vrc_part/views/vrc_part.lef"] = need(build / "vrc_part/views/vrc_part.lef")
@@ -79,13 +80,13 @@ def collect(args):
         if differ:
             raise HandoffError(f"{level}: the sign-off run did not read these files as they are now: {', '.join(differ)}; "
                                "run sign-off again before the hand-off")
-        sources.append(f"signoff {level} {verdict} {digest(signoff / level / 'report.json')}")
+        sources.append(f"signoff {design} {verdict} {digest(signoff / design / 'report.json')}")
 
         # Copy the layout, the netlist and the sign-off run's wires of each corner
         folder = out / level
         folder.mkdir(parents=True, exist_ok=True)
-        copies = [(files[f"build/{level}/final.gds"], folder / f"{level}.gds"), (netlist, folder / f"{level}.v")]
-        copies += [(need(signoff / level / "parasitics" / f"{corner}.spef"), folder / f"{level}_{corner}.spef") for corner in CORNERS]
+        copies = [(files[f"build/{design}/final.gds"], folder / f"{level}.gds"), (netlist, folder / f"{level}.v")]
+        copies += [(need(signoff / design / "parasitics" / f"{corner}.spef"), folder / f"{level}_{corner}.spef") for corner in CORNERS]
         if level == "vrc_part":
             copies.append((build / "vrc_part/views/vrc_part.lef", folder / "vrc_part.lef"))
             copies += [(build / f"vrc_part/views/vrc_part_{corner}.lib", folder / f"vrc_part_{corner}.lib") for corner in CORNERS]
@@ -104,8 +105,13 @@ def collect(args):
 def manifest(args):
     """Every hand-off file with its size and digest."""
     sources = need(args.out / "SOURCES").read_text().splitlines()
+    # A folder with SOURCES of its own is another hand-off, such as an ECO's beside the release
+    def own(path):
+        first = path.relative_to(args.out).parts[0]
+        return first != "logs" and (first == path.name or not (args.out / first / "SOURCES").is_file())
+
     files = sorted(path for path in args.out.rglob("*")
-                   if path.is_file() and path.name not in ("SOURCES", "MANIFEST") and path.relative_to(args.out).parts[0] != "logs")
+                   if path.is_file() and path.name not in ("SOURCES", "MANIFEST") and own(path))
     lines = [*sources, ""]
     for path in files:
         lines.append(f"{path.stat().st_size:>12} {digest(path)} {path.relative_to(args.out)}")
@@ -121,6 +127,8 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff")
     parser.add_argument("--sdc-root", type=Path, default=ROOT, help="the folder whose constraints/ the sign-off runs read")
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
+    parser.add_argument("--top-design", default="vrc_top", help="the folder under the build and sign-off folders that holds the top")
     args = parser.parse_args()
     try:
         collect(args) if args.step == "collect" else manifest(args)

@@ -2,6 +2,7 @@
 # Scan chain and TAP descriptions for the hand-off
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -251,7 +252,7 @@ def tap_sequences(rtl, longest, bist_cycles, bist_source, clk_ns, tck_ns, shift_
     status_bits = lengths["MBIST_STATUS"]
     lines = [
         "# vrc_top TAP sequences for scan and memory BIST",
-        f"# Written by scripts/handoff_test.py from {rtl.relative_to(ROOT)} and the scan chains; do not edit.",
+        f"# Written by scripts/handoff_test.py from {shown(rtl)} and the scan chains; do not edit.",
         "# Each step is one tck cycle: tms and tdi are driven before the rising edge, and the state is the",
         "# controller's state after it. tdo changes on the falling edge, so sample it before the next rising edge.",
         f"instruction_width {width}",
@@ -299,8 +300,14 @@ def bist_cycles(log, netlists, words):
     if log.is_file() and all(log.stat().st_mtime >= path.stat().st_mtime for path in netlists):
         match = re.findall(r"all engines done after (\d+) clk cycles", log.read_text())
         if match:
-            return int(match[-1]), f"simulation of the final netlists, {log.relative_to(ROOT)}"
+            return int(match[-1]), f"simulation of the final netlists, {shown(log)}"
     return MARCH_OPERATIONS * words, f"{MARCH_OPERATIONS} March C- operations on {words} words, not simulated on these netlists"
+
+
+def shown(path):
+    """A path as the project names it, or in full where it lies outside the project."""
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
 
 
 def write(path, lines):
@@ -322,6 +329,8 @@ def main():
     parser.add_argument("--clk-ns", type=float, default=0.952)
     parser.add_argument("--shift-ns", type=float, default=10.0)
     parser.add_argument("--tck-ns", type=float, default=20.0)
+    parser.add_argument("--levels", nargs="+", choices=["vrc_part", "vrc_top"], default=["vrc_part", "vrc_top"],
+                        help="the levels whose scan chain files are written")
     args = parser.parse_args()
 
     try:
@@ -337,7 +346,8 @@ def main():
             say(f"{level}: tracing the chains")
             lines, lengths = describe_chains(level, modules, library, path.name)
             say(f"{level}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
-            write(args.out / level / f"{level}_scan_chains.txt", lines)
+            if level in args.levels:
+                write(args.out / level / f"{level}_scan_chains.txt", lines)
             longest = max(lengths)
         words = sorted({int(match) for cell, _ in modules["vrc_part"].instances.values()
                         for match in re.findall(r"^fakeram7?_(\d+)x\d+$", cell)})

@@ -188,6 +188,7 @@ def main():
     parser.add_argument("--part-log", default="build/vrc_part/final.log", help="the log of the partition's final stage")
     parser.add_argument("--part-cells", default="build/vrc_part/reports/final_cells.json")
     parser.add_argument("--top-cells", default="build/vrc_top/reports/final_cells.json")
+    parser.add_argument("--top-log", help="the log of the top's final stage, to check the top's utilization against too")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files")
     args = parser.parse_args()
 
@@ -220,6 +221,8 @@ def main():
         macros.setdefault("vrc_part", (width, height, {}))
         check_targets.check_macros_known(top, macros)
         top_figures = cell_figures(top, macros)
+        if args.top_log:
+            check_utilization(report, "vrc_top", top, macros, top_figures, args.top_log)
         check_slvt(report, "vrc_top", top_figures, flow_cells(args.top_cells))
         check_slvt_total(report, part_figures, top_figures)
         print("tracing the top's scan chains through the partitions", flush=True)
