@@ -385,8 +385,9 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - serious
      - Each new flop is stitched after the nearest scan flop of its own
        synthesised clock, so that no domain changes inside a chain.
-     - lockup and chain checks on the ECO top (``make eco-checks``)
-     - planned
+     - lockup and chain checks on the ECO top (``make eco-checks``): no
+       lockup latch added, 214 chains of 348 to 357 flops
+     - passed (run 11)
    * - E2
      - The routed top is filled, so locked cells leave no site for new cells,
        and goals taken from the synthesised cone could never pass.
@@ -394,7 +395,7 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - Fill is removed where the new cells go and named in the frozen
        table's reason. The goals come from a trial round on a scratch copy.
      - frozen and goals checks of ``vrc_top-eco1``
-     - planned
+     - passed (run 11)
    * - E3
      - The ECO lands beside the clock H's centre buffer, where the partition
        clock pins had 6.5 ps left, and the block's worst flat setup path ends
@@ -402,8 +403,9 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - serious
      - Flat timing, the clock tree check and the layout figure checks run on
        the ECO top.
-     - ``make eco-checks`` in ``make signoff``
-     - planned
+     - ``make eco-checks`` in ``make signoff``: merge path +14.7 ps before
+       and after, partition clock pins 241.3 to 243.7 ps
+     - passed (run 11)
    * - E4
      - The router moves neighbouring wires and clock trunks, so "only the
        changed nets are rerouted" cannot hold.
@@ -411,16 +413,16 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - Cells outside the cones stay locked. Any path whose cells or wires
        changed may be repaired, and the whole-block checks judge the result.
      - frozen placement and clock tree, ``make eco-checks``
-     - planned
+     - passed (run 11)
    * - E5
      - A release 1.0 driver may write junk into reserved bits of ``DENSITY``,
        which would set a tie bit placed there.
      - minor
      - The bit lives in a new register at ``0x034``, which release 1.0
        answers with ``pslverr``.
-     - bench case that writes the reserved ``DENSITY`` bits and sees the
-       release 1.0 image
-     - planned
+     - ``+test=ties``: each tie case after a ``DENSITY`` write with bits 31:16
+       set, and with bit 16 alone, gives the release 1.0 image
+     - passed (run 11)
    * - ER1
      - A miss carries ``t`` of ``0xFFFFFF``, which equals a background depth.
        A bare tie compare with the bit at 1 would let every miss on such a
@@ -428,31 +430,37 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - serious
      - The replace term stays gated by the message's hit flag, so misses
        never write.
-     - tie cases with misses on background pixels and the bit at 1
-     - planned
+     - ``+test=ties`` on ``tie_opaque`` and ``tie_random``, whose misses meet
+       background pixels with the bit at 1
+     - passed (run 11)
    * - ER2
      - Two equal-``t`` hits on one pixel inside the read-modify-write pipe
        could compare against a stale stored word.
      - serious
      - The merge's same-pixel hold-back of release 1.0 applies to every hit,
        so each compare reads the word the previous hit wrote.
-     - tie cases with pairs and triples of equal-``t`` hits on one pixel
-     - planned
+     - ``+test=ties`` on ``tie_hits`` (up to six equal-``t`` hits a pixel, in
+       both orders) and again with the depth held, so held hits merge back
+       to back
+     - passed (run 11)
    * - ER3
      - Hits of a tile still in the queues could see the next tile's bit.
      - serious
      - The merge reads the working copy, which is held until the tile is
        resolved, and never the transferred copy.
-     - bench writes of ``MERGE`` in each working-copy window
-     - planned
+     - ``+test=tie_window``: writes before the first fill beat, 5 ``pclk``
+       cycles or more after it with the depth held back, and a sweep across
+       it; a tile must show one image on every pixel
+     - passed (run 11)
    * - ER4
      - The bit must travel in the held transfer word, be sent again after a
        core reset, and match the existing crossing and constraint names.
      - serious
      - The bit is bit 49 of the existing transfer word on both sides, so the
        crossing list and the constraints match its flops as they stand.
-     - bench resets with the bit set, sign-off crossings and constraints
-     - planned
+     - ``+test=tie_reset`` (``rst_n``, ``presetn`` and ``trst_n`` alone with
+       the bit set), sign-off crossings and constraints
+     - passed (run 11)
    * - ER5
      - Whole cones of the changed registers bring in far more cells than the
        change, on the block's worst path.
@@ -462,7 +470,8 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
        check bounds moves and resizing at zero.
      - trial round figures, frozen and goals checks, merge path slack before
        and after
-     - planned
+     - passed (run 11); the cones were not cut at equal nets, so 234
+       gates were added where about 15 would do
    * - ER6
      - The router could move the clock trunk at the centre of the spine,
        where the partition clock pins have the least margin.
@@ -470,7 +479,7 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - Only the three clock leaf nets that gain a new register are routed
        again, and the frozen table keeps the clock tree.
      - frozen clock tree, clock tree check on the ECO top
-     - planned
+     - passed (run 11)
    * - ER7
      - "Record 0" can be read as a 32-bit zero compare, which is deeper and
        differs on a word that cannot occur.
@@ -479,7 +488,8 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
        the rule adds one term to the release compare. The model uses the same
        definition.
      - equivalence of the ECO netlist with the patched RTL, model tests
-     - planned
+     - passed (run 11); dropping the bit-31 term between two hits is a
+       mutant no input can show, since the opaque depth's record is 0
    * - ER8
      - The release 1.0 bench expects ``pslverr`` at ``0x034``, so "every run
        of the 1.0 bench passes" cannot hold at that address, and the scan
@@ -488,22 +498,24 @@ ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - The exceptions are stated: accesses to ``0x034`` and the chain
        contents. ``ID`` stays as released, since the block must read as
        release 1.0 with the bit at 0.
-     - release 1.0 bench run on the ECO RTL, with its ``0x034`` checks listed
-       as a known miss
-     - planned
+     - ``make eco-legacy-bench``: the release 1.0 bench on the ECO RTL
+     - open: 8 of 9 runs pass; ``apb`` fails its two ``0x034`` checks, as
+       the change intends (run 11)
    * - ER9
      - ``MERGE`` was not defined for strobes, reads during a transfer, reserved
        bits and ``presetn``.
      - minor
      - *Rosebay-VRC interface*, MERGE, gives each rule. A write starts the
        transfer whatever its strobes, as a ``DENSITY`` write does.
-     - bench ``apb`` cases on ``MERGE``
-     - planned
+     - ``+test=apb`` on ``MERGE``: reset value, read-back, reserved bits,
+       strobes, no ``pslverr``, and the write's wait for the transfer
+     - passed (run 11)
    * - ER10
      - A ``pclk`` flop stitched among ``clk`` flops needs two lockup latches,
        and the hand-off scan description changes.
      - minor
      - The flop is stitched inside a ``pclk`` stretch, with no new lockup
        latch, and the hand-off views are written again for the ECO top.
-     - lockup check, scan shift on the ECO netlist, hand-off check
-     - planned
+     - lockup check, scan shift through all 214 chains on the ECO netlist,
+       hand-off check
+     - passed (run 11)

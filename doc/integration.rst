@@ -402,6 +402,32 @@ It is on the safe side, because with its test enable free OpenSTA times each
 clock gate's clock arc at the slower of its conditions, about 0.4 ps more at
 each of the two gates on that path.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds the register ``MERGE`` at
+``0x034`` and its bit ``HIT_WINS_TIE`` (*Rosebay-VRC interface*, MERGE). It was
+made as an ECO on the routed release top, so the outline, the pins and their
+order, the placement of every release cell, the power grid, the clock tree and
+the partitions are those of release 1.0, and everything above holds for it
+except the points below. A driver written for release 1.0 runs unchanged: the
+bit resets to 0, and with it at 0 the block behaves as release 1.0 except that
+an access to ``0x034`` completes without ``pslverr``. ``ID`` reads as in release
+1.0, so software that needs the option reads ``MERGE`` back after writing it.
+
+- Scan: the top gains four flops, each stitched after a flop of its own clock.
+  The block then has 74,683 flops and 197 lockup latches in chains of 348 to
+  357 flops, so each pattern takes 357 shift cycles. Use the release 1.1 chain
+  file, since four of the top's chains are longer and their contents moved.
+- Hand-off: ``make handoff`` writes the release 1.1 top's views into
+  ``build/handoff/vrc_top_eco1`` beside the release 1.0 views, and checks them
+  in the same way. The partition's views are the release 1.0 ones.
+- Timing: the top's sign-off gives setup +33.6 ps, on the merge's new compare
+  (``u_merge.s3_entry`` to ``s4_replace``, func at SS), and hold +6.2 ps. Flat
+  timing of the block is as in release 1.0 (setup +14.7 ps on the
+  ``hit_data`` path into the merge, hold +3.1 ps), and the partition clock pins
+  see the top's clock at 241.3 to 243.7 ps.
+
 What rests on estimates or was not checked
 ==========================================
 

@@ -27,3 +27,7 @@ record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,
 10,vrc_top,66a6ffd,final,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,sizing on the extracted wires after the second detailed route; flow files as in 66a6ffd; scripts/run_row.py; timing of final
 10,vrc_part,66a6ffd,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
 10,vrc_top,66a6ffd,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
+11,vrc_top_eco1,caf0a3d,final,11.7,0.0,6.2,,0,150324.2,126803,85,33876,typed from the logs of the ECO stage (scripts/run_row.py follows a level from its netlist and the ECO starts from the release database); trial round on a scratch copy of the release top; timing of final
+11,vrc_part,d8c3dfa,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
+11,vrc_top,d8c3dfa,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,clean make signoff from a fresh clone; scripts/run_row.py; timing of final
+11,vrc_top_eco1,d8c3dfa,gds,11.7,0.0,6.2,,0,150324.2,126803,85,33876,typed from the logs of the ECO stage (scripts/run_row.py follows a level from its netlist and the ECO starts from the release database); clean make signoff from a fresh clone; timing of final

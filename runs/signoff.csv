@@ -36,3 +36,22 @@ vrc_top,synth_cells,26023
 vrc_top,tile_lane_cycles,14559
 vrc_top,timed_endpoints,74008
 vrc_top,wire_length_um,618390
+vrc_top-eco1,bench_dense_end_ns,11101
+vrc_top-eco1,bench_dense_start_ns,6935
+vrc_top-eco1,bench_lanes,3
+vrc_top-eco1,bench_tile_cycles,4853
+vrc_top-eco1,bench_tile_samples,50601
+vrc_top-eco1,cell_area_um2,5336.83
+vrc_top-eco1,core_area_um2,26387.9
+vrc_top-eco1,die_area_um2,150324
+vrc_top-eco1,excepted_endpoints,2788
+vrc_top-eco1,exceptions,38
+vrc_top-eco1,hold_slack_ns,0.006218
+vrc_top-eco1,max_delays_ns,20.472
+vrc_top-eco1,period_ns,0.952
+vrc_top-eco1,power_mw,300.089
+vrc_top-eco1,setup_slack_ns,0.03363
+vrc_top-eco1,synth_cells,26045
+vrc_top-eco1,tile_lane_cycles,14559
+vrc_top-eco1,timed_endpoints,74040
+vrc_top-eco1,wire_length_um,619831
