@@ -163,6 +163,20 @@ dropping the bit-31 term from the compare between two hits, cannot be seen at
 any port: a stored record with bit 31 low is always the opaque depth's record
 0, which no hit's record is less than.
 
+Release run and hand-off
+------------------------
+
+On commit ``a0748c4`` (release 1.1), which adds only this record, the tables
+and documents to ``d8c3dfa``, the whole sign-off run of ``vrc_top-eco1`` with
+``--release`` in the build of the clean run ended in SIGNOFF PASS with 31
+checks, the record (21 figures) included. ``make handoff`` on the same commit
+took 692 s. It wrote the release 1.0 views again (74 of 74 items of their
+check passed, largest difference 0.883 ps) and the release 1.1 top's views
+into ``build/handoff/vrc_top_eco1`` (23 files, 527.8 MB: GDS 230.5 MB, netlist
+26.9 MB, SPEF 84.1 MB a corner, Liberty 3.5 MB a corner, the scan chain file
+and the TAP sequences), whose check passed 37 of 37 items, the largest slack
+difference 0.090 ps.
+
 What failed or went unchecked
 -----------------------------
 

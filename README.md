@@ -16,7 +16,7 @@ reason from a report, a review or a failing test.
 
 ## Release 1.1
 
-Release 1.1 is ECO 1 on release 1.0. It adds the register `MERGE` at
+Release 1.1 is ECO 1 on release 1.0, commit `a0748c4`. It adds the register `MERGE` at
 `0x034`, whose bit `HIT_WINS_TIE` lets a voxel hit win a tie against the opaque depth
 (`doc/interface.rst`, MERGE). With the bit at 0, its reset value, the block behaves as release
 1.0 except that an access to `0x034` completes without `pslverr`. Only the top changed, as an
@@ -33,6 +33,12 @@ To build either release:
 - `make signoff` builds all of it and signs off `vrc_part`, `vrc_top` and `vrc_top-eco1`
   (`signoff/vrc_top_eco1.toml`), then runs every project check of both releases.
 - `make handoff` writes the views of both tops and the partition into `build/handoff`.
+
+The whole sign-off run of `vrc_top-eco1` with `--release` on commit `a0748c4`, in the build of
+run 11, ends in SIGNOFF PASS (31 checks, the record included). `make handoff` on that commit
+wrote the release 1.1 top's views into `build/handoff/vrc_top_eco1` (23 files, 527.8 MB) beside
+the release 1.0 views, and its check passed 37 of 37 items, the largest slack difference
+0.090 ps; the release 1.0 views passed 74 of 74 again.
 
 **Release 1.1 is signed off, and every project check of both releases passes**: in one
 `make signoff` from a fresh clone of commit `d8c3dfa` with an empty build folder (run 11 in
