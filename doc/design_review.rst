@@ -363,9 +363,9 @@ ECO 1 review
 ============
 
 ECO 1, the tie rule option, was reviewed twice before its RTL was written. The
-plan's own review gave E1 to E5. A second review of the change, by a reader
-who had no part in it and read only the statement of work and the plan, gave
-ER1 to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
+plan's own review gave E1 to E5. A second review of the change, made apart
+from its design and from the statement of work and the plan alone, gave ER1
+to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
 *Rosebay-VRC interface*, MERGE.
 
 .. list-table::

@@ -414,14 +414,17 @@ except the points below. A driver written for release 1.0 runs unchanged: the
 bit resets to 0, and with it at 0 the block behaves as release 1.0 except that
 an access to ``0x034`` completes without ``pslverr``. ``ID`` reads as in release
 1.0, so software that needs the option reads ``MERGE`` back after writing it.
+The figures below come from the clean ``make signoff`` of commit ``d8c3dfa``
+(run 11) and the hand-off built on commit ``a0748c4`` (release 1.1).
 
 - Scan: the top gains four flops, each stitched after a flop of its own clock.
   The block then has 74,683 flops and 197 lockup latches in chains of 348 to
   357 flops, so each pattern takes 357 shift cycles. Use the release 1.1 chain
   file, since four of the top's chains are longer and their contents moved.
 - Hand-off: ``make handoff`` writes the release 1.1 top's views into
-  ``build/handoff/vrc_top_eco1`` beside the release 1.0 views, and checks them
-  in the same way. The partition's views are the release 1.0 ones.
+  ``build/handoff/vrc_top_eco1`` beside the release 1.0 views (23 files,
+  527.8 MB), and checks them in the same way (37 of 37 items, slacks within
+  0.090 ps of sign-off). The partition's views are the release 1.0 ones.
 - Timing: the top's sign-off gives setup +33.6 ps, on the merge's new compare
   (``u_merge.s3_entry`` to ``s4_replace``, func at SS), and hold +6.2 ps. Flat
   timing of the block is as in release 1.0 (setup +14.7 ps on the
