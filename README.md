@@ -161,7 +161,7 @@ chip team.
 
     bash .ci/run
 
-installs `make` and `pytest`, then runs `make ci`: the testbench and its coverage through the
+installs `make`, `patch`, `git` and `pytest`, then runs `make ci`: the testbench and its coverage through the
 sign-off command, the reference model's tests, the flow at full size for both levels through
 detailed routing and the final database, the flow audit against `signoff/pending`, equivalence
 of the routed netlists with the RTL, flat timing with the clock tree and layout figure checks,
@@ -170,6 +170,24 @@ of these scripts, the
 early sign-off of each placed level and the floorplan and scan target check. `make bench` runs
 the testbench alone, `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 each level with `--record`, and then every project check, whose failures it counts.
+
+Besides the tools listed in `tools/README.rst`, `make signoff` and `make handoff` need what
+`.ci/run` installs (GNU Make 4.3 or newer, `patch`, and `pytest` for Python 3.11 or newer),
+`sha256sum`, `cmp` and `diff`, the `klayout.db` module in the Python that writes the GDS
+(`LAYOUT_PYTHON`, by default `$PYTHON_EXE`), Verilator, the `signoff` command, OpenROAD for the
+pictures, OpenSTA (`sta`) for the hand-off timing, `FLOW_HOME` with `platforms/asap7`, and a
+clone that holds the release commit `97ef735`, which `make eco-partition` reads (a shallow clone
+or a tarball lacks it, so clone the whole history or run `git fetch --unshallow`). `make
+prerequisites` lists every item and names those that are missing. `make signoff`, `make handoff`
+and the grade's and release targets run the same check while make reads the makefiles, so they
+stop within a second, before anything is built, and name every missing item:
+
+    $ make signoff PYTHON=/usr/bin/python3
+      MISSING  pytest for /usr/bin/python3 (PYTHON): ModuleNotFoundError: No module named 'pytest'; install it with /usr/bin/python3 -m pip install pytest
+    prerequisites: 1 of 18 missing
+    scripts/prerequisites.mk:28: *** missing prerequisites of make signoff: pytest for /usr/bin/python3 (PYTHON). Nothing was built; make prerequisites shows every item.  Stop.
+
+`SKIP_PREREQUISITES=1` leaves the check out, for debugging only.
 
 For ECO 1, CI runs the ECO configuration's lock, design and bench checks (the release runs and
 the three tie runs on the patched copy) and `make eco-model` (the patched model's tests, and
