@@ -36,8 +36,13 @@ set_design_rules -same_polarity
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
-# Price leakage higher than the default, to hold SLVT well under its 28% share of cells
-set_layout_estimate -figures {leak_price 0.3}
+# Price leakage higher than the default, to hold SLVT well under its 28% share of cells. A
+# build may set its own price.
+set leak_price 0.3
+if {[info exists env(SYNTH_LEAK_PRICE)]} {
+  set leak_price $env(SYNTH_LEAK_PRICE)
+}
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # Read the design, with hardened blocks as black boxes
 set_reset_inputs [split [string trim $env(RESETS)]]
