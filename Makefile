@@ -215,6 +215,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
 include scripts/prerequisites.mk
+include grade/grade.mk
 
 # Continuous integration: every step runs, and the last line counts them. Coverage is
 # measured on the top's bench, which also runs every partition.

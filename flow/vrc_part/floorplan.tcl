@@ -52,6 +52,14 @@ foreach pass {1 2} {
   set tap_area [expr {$rows * $taps_per_row * [master_area TAPCELL_ASAP7_75t_R]}]
 }
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# Keep a given core instead, for a build that must fit an earlier footprint
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  puts [format "floorplan: the netlist asks for %d rows of %d sites, the core is held at %d rows of %d sites" \
+    $rows $sites $::env(CORE_ROWS) $::env(CORE_SITES)]
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+}
 puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2, target %.1f%%" \
   $cell_area $scan_area $macro_area [expr {100 * $target_utilization}]]
 puts [format "floorplan: allowed %.1f um2 for %d port buffers, %.1f um2 for repair, %.1f um2 for taps" \
