@@ -130,3 +130,37 @@ build/equiv/vrc_top_eco1/final/result: build/equiv/vrc_top_eco1/netlist.name
 
 eco-equiv: $(addprefix build/equiv/vrc_top_eco1/,final/result synth/result release/result)
 eco-equiv-release: build/equiv/vrc_top_eco1/release/result
+
+# Speed grade 1.10 GHz: both levels against the grade's own copy of the sources, each with the
+# settings of its module, and every compare point closed as for the ECO. Point
+# EQUIV_GRADE_BUILD_LEVEL at another folder to check a copy of that level's netlists.
+EQUIV_GRADE := vrc_part_1100 vrc_top_1100
+EQUIV_MODULE_vrc_part_1100 := vrc_part
+EQUIV_MODULE_vrc_top_1100 := vrc_top
+EQUIV_GRADE_BUILD_vrc_part_1100 ?= build/vrc_part_1100
+EQUIV_GRADE_BUILD_vrc_top_1100 ?= build/vrc_top_1100
+
+define equiv_grade_settings
+EQUIV_TOP_$(1) := $(EQUIV_TOP_$(EQUIV_MODULE_$(1)))
+EQUIV_BOXES_$(1) := $(EQUIV_BOXES_$(EQUIV_MODULE_$(1)))
+EQUIV_CONSTANTS_$(1) := $(EQUIV_CONSTANTS_$(EQUIV_MODULE_$(1)))
+EQUIV_CONTROL_RULE_$(1) := $(EQUIV_CONTROL_RULE_$(EQUIV_MODULE_$(1)))
+EQUIV_RTL_$(1) := $(call equiv_design,$(1)," ".join(d["files"]))
+EQUIV_CLOCKS_$(1) := $(call equiv_join,$(call equiv_design,$(1)," ".join(clock["port"] for clock in d["clocks"])))
+EQUIV_SOURCES_$(1) := build/grade1100/src/.patched
+endef
+$(foreach level,$(EQUIV_GRADE),$(eval $(call equiv_grade_settings,$(level))))
+$(foreach level,$(EQUIV_GRADE),$(eval $(call equiv_reference_rule,$(level))))
+$(foreach level,$(EQUIV_GRADE),$(foreach stage,final synth,$(eval $(call equiv_check_rule,$(level),$(stage),$(EQUIV_GRADE_BUILD_$(level))/$(stage).v,equivalent,,$(EQUIV_GRADE_BUILD_$(level)),$$(call equiv_points,$$(@D))))))
+
+# Record which folder each check read, so that a result of another folder is redone
+define equiv_grade_build_rule
+build/equiv/$(1)/build.name: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(EQUIV_GRADE_BUILD_$(1))' | cmp -s - $$@ || echo '$$(EQUIV_GRADE_BUILD_$(1))' > $$@
+build/equiv/$(1)/final/result build/equiv/$(1)/synth/result: build/equiv/$(1)/build.name
+endef
+$(foreach level,$(EQUIV_GRADE),$(eval $(call equiv_grade_build_rule,$(level))))
+
+.PHONY: grade-equiv
+grade-equiv: $(foreach level,$(EQUIV_GRADE),build/equiv/$(level)/final/result build/equiv/$(level)/synth/result)
