@@ -117,3 +117,9 @@ grade: grade-layout
 release-defs:
 	@echo "release 1.0 and 1.1 DEFs against grade/release_defs.sha256"
 	@sha256sum --check --strict grade/release_defs.sha256
+
+# Floorplan and scan targets on the grade's first placement, with the utilization band
+.PHONY: grade-targets
+grade-targets:
+	$(PYTHON) scripts/check_targets.py --part build/$(GRADE_PART)/place.def --top build/$(GRADE_TOP)/place.def \
+	  --lef build/$(GRADE_PART)/views/vrc_part.lef

@@ -12,6 +12,7 @@ from flat_sessions import CORNERS, MODES, Report, Unreadable, check_design, sess
 CHECK_LINE = re.compile(r"^wns (-?[\d.]+) tns (-?[\d.]+) failing (\d+) from (\S+) to (\S+)$")
 COUNT_LINE = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
 MERGE_LINE = re.compile(r"^slack (-?[\d.]+) from (\S+) to (\S+) cells (\d+)$")
+CROSSING_LINE = re.compile(r"^slack (-?[\d.]+) from (\S+) to (\S+)$")
 
 
 def check_slack(report, label, session, check):
@@ -47,6 +48,24 @@ def check_merge(report, label, session):
     slack, start, end = path
     report.item(f"{label}/merge", slack >= 0.0, f"worst setup into u_merge {slack:.1f} ps, from {start} to {end}")
     return slack
+
+
+def check_crossings(report, label, session):
+    """Worst setup and hold across any partition boundary and across the hit_data crossing."""
+    figures = {}
+    for name, what in (("boundary", "across a partition boundary"), ("crossing", "from hit_data into u_merge.arrive_data")):
+        for check in ("setup", "hold"):
+            text = session.value(f"{name}_{check}")
+            match = CROSSING_LINE.match(text)
+            if not match:
+                report.item(f"{label}/{name}_{check}", False, f"no timed {check} path {what} ({text})")
+                figures[(name, check)] = None
+                continue
+            slack = float(match[1])
+            report.item(f"{label}/{name}_{check}", slack >= 0.0,
+                        f"worst {check} {what} {slack:.1f} ps, from {match[2]} to {match[3]}")
+            figures[(name, check)] = slack
+    return figures
 
 
 def before_figures(report, folder, names):
@@ -113,12 +132,14 @@ def main():
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--merge", action="store_true", help="also judge the worst setup path into u_merge")
     parser.add_argument("--before", help="sessions of the release top, compared with these in a table")
+    parser.add_argument("--crossing", action="store_true",
+                        help="also judge the worst paths across the partition boundaries and the hit_data crossing")
     args = parser.parse_args()
 
     report = Report()
     names = [f"{mode}_{corner}" for mode in args.modes for corner in args.corners]
     print(f"reading {len(names)} flat timing sessions from {args.folder}", flush=True)
-    table, merges = [], {}
+    table, merges, crossings = [], {}, {}
     for name, session in sessions(report, args.folder, "timing", names).items():
         label = f"timing/{name}"
         mode = name.rsplit("_", 1)[0]
@@ -129,6 +150,8 @@ def main():
             count = check_unconstrained(report, label, session, mode)
             if args.merge or args.before:
                 merges[name] = check_merge(report, label, session)
+            if args.crossing:
+                crossings[name] = check_crossings(report, label, session)
             if setup and hold:
                 table.append((name, *setup, *hold, count, session.value("elapsed_s")))
         except Unreadable as error:
@@ -142,6 +165,14 @@ def main():
         print(f"worst paths: {Path(args.folder)}/SESSION_setup.rpt and SESSION_hold.rpt")
         if merges:
             print(f"worst paths into u_merge: {Path(args.folder)}/SESSION_merge_setup.rpt")
+
+    if crossings:
+        print()
+        print(f"{'session':<12} {'boundary setup':>15} {'hold':>8} {'hit_data crossing setup':>24} {'hold':>8}")
+        for name, figures in crossings.items():
+            cells = [f"{figures[key]:.1f}" if figures.get(key) is not None else "none"
+                     for key in (("boundary", "setup"), ("boundary", "hold"), ("crossing", "setup"), ("crossing", "hold"))]
+            print(f"{name:<12} {cells[0]:>15} {cells[1]:>8} {cells[2]:>24} {cells[3]:>8}")
 
     if args.before:
         print(f"\nreading the release top's sessions from {args.before}", flush=True)

@@ -52,6 +52,36 @@ if {[llength $merge_paths] == 0} {
     -fields {slew cap fanout} -digits 1 > $out/${session}_merge_setup.rpt
 }
 
+# Worst paths across a partition boundary, and the crossing from the partitions' hit_data pins to
+# the merge's arrive_data registers, which release 1.0 closed with the least slack
+set boundary_pins [get_pins -quiet {u_part0/* u_part1/* u_part2/* u_part3/*}]
+set arrive_cells [get_cells -quiet {u_merge.arrive_data* u_merge/arrive_data*}]
+foreach {delay check} {max setup min hold} {
+  foreach {name through to} [list boundary $boundary_pins {} crossing [get_pins -quiet {u_part*/hit_data[*]}] $arrive_cells] {
+    set paths {}
+    if {[llength $through] && ($to eq "" || [llength $to])} {
+      set options [list -path_delay $delay -through $through -group_path_count 1 -sort_by_slack]
+      if {$to ne ""} {
+        lappend options -to $to
+      }
+      set paths [find_timing_paths {*}$options]
+    }
+    if {[llength $paths] == 0} {
+      puts $summary "${name}_$check none"
+      continue
+    }
+    set path [lindex $paths 0]
+    foreach candidate $paths {
+      if {[get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
+    }
+    puts $summary [format "%s_%s slack %.1f from %s to %s" $name $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts [format "%s: worst %s across the %s %.1f ps" $session $check $name [get_property $path slack]]
+  }
+}
+
 # List the endpoints that no constraint reaches
 check_setup -unconstrained_endpoints -verbose > $out/${session}_unconstrained.txt
 puts $summary "unconstrained_report $out/${session}_unconstrained.txt"
