@@ -186,17 +186,20 @@ signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 # Whole runs renew runs/signoff.csv, which you commit after a change that moves the figures.
 # SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS. Every
 # project check runs, and the last line counts those that failed. The ECO 1 top is signed off
-# after both release levels.
+# after both release levels, and the 1.10 GHz grade's levels last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
 PROJECT_CHECKS ?= own-checks gate-sims unit-sims equiv flow-audit
 ECO_PROJECT_CHECKS ?= eco-checks eco-gate-sims eco-equiv eco-partition eco-model
+GRADE_SIGNOFF_CHECKS ?= release-defs grade-checks grade-gate-sims grade-equiv grade-flow-audit grade-lef grade-footprint grade-bumps grade-targets
 signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists eco-sources \
-    build/vrc_top_eco1/final.gds build/vrc_top_eco1/final.v
+    build/vrc_top_eco1/final.gds build/vrc_top_eco1/final.v grade-layout
 	$(SIGNOFF) run signoff/vrc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
 	$(SIGNOFF) run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
 	$(SIGNOFF) run signoff/vrc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top_eco1
-	@failed=0; for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS); do \
+	$(SIGNOFF) run signoff/vrc_part_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part_1100
+	$(SIGNOFF) run signoff/vrc_top_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top_1100
+	@failed=0; for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(GRADE_SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; \
 	  else echo "== $$check: FAIL"; failed=$$((failed + 1)); fi; \
@@ -223,6 +226,7 @@ include grade/checks.mk
 CI_CHECKS ?= lock,design,bench
 CI_CHECKS_TOP ?= lock,design,bench,coverage
 CI_CHECKS_ECO ?= lock,design,bench
+CI_CHECKS_GRADE ?= lock,design,bench
 ci:
 	@passed=0; failed=0; \
 	step() { label=$$1; shift; echo "== $$label"; \
@@ -234,6 +238,9 @@ ci:
 	  $(SIGNOFF) run signoff/vrc_top_eco1.toml --only $(CI_CHECKS_ECO) -j $(THREADS) --out build/signoff/ci_vrc_top_eco1'; \
 	step "reference model" $(MAKE) --no-print-directory model; \
 	step "ECO 1 reference model and cases" $(MAKE) --no-print-directory eco-model; \
+	step "1.10 GHz grade sources, lock, design and bench of both levels" sh -c '$(MAKE) --no-print-directory grade-sources && \
+	  $(SIGNOFF) run signoff/vrc_part_1100.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_part_1100 && \
+	  $(SIGNOFF) run signoff/vrc_top_1100.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_top_1100'; \
 	step "flow" $(MAKE) --no-print-directory flow netlists; \
 	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
 	step "equivalence" $(MAKE) --no-print-directory equiv; \

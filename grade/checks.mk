@@ -19,7 +19,7 @@ GRADE_BUILD_$(GRADE_PART) = $(GRADE_PART_BUILD)
 GRADE_BUILD_$(GRADE_TOP) = $(GRADE_TOP_BUILD)
 
 .PHONY: grade-checks grade-flat-timing grade-clock-check grade-layout-figures grade-constraints \
-  grade-gate-sims grade-flow-audit grade-lef grade-project-checks
+  grade-gate-sims grade-flow-audit grade-lef grade-footprint grade-project-checks
 
 # Flat timing, clock tree and layout figures
 # Each set of sessions names its netlists, wires and the constraints of a mode. The grade's top
@@ -183,11 +183,26 @@ grade-lef:
 	$(call grade_lef_compare,vrc_top,$(GRADE_LEF)/vrc_top/vrc_top.lef,$(GRADE_LEF)/$(GRADE_TOP)/vrc_top.lef); \
 	exit $$status
 
+# Die, block places, clock H and power grid against release 1.0
+# The final DEF of each level is compared, since its special nets are the grid as drawn before
+# placement. The trunk buffers that are placed, not fixed, are printed as notes.
+define grade_footprint
+{ $(PYTHON) scripts/footprint_compare.py --release $(2) --grade $(3) --level $(1); echo $$? > $(GRADE_CHECKS)/footprint_$(1).status; } \
+  | tee $(GRADE_CHECKS)/footprint_$(1).txt; [ "$$(cat $(GRADE_CHECKS)/footprint_$(1).status)" = 0 ] || status=1
+endef
+
+grade-footprint:
+	@mkdir -p $(GRADE_CHECKS)
+	@status=0; \
+	$(call grade_footprint,$(GRADE_PART),$(RELEASE_BUILD)/vrc_part/final.def,$(GRADE_PART_BUILD)/final.def); \
+	$(call grade_footprint,$(GRADE_TOP),$(RELEASE_BUILD)/vrc_top/final.def,$(GRADE_TOP_BUILD)/final.def); \
+	exit $$status
+
 # Every project check of the grade
 # Each runs whatever the others give, and the last line counts those that failed. The make
 # rules of equivalence would bring the grade's netlists up to date first, so the netlists are
 # held as they stand (make -o) and the checks judge what the layout build left.
-GRADE_PROJECT_CHECKS ?= grade-checks grade-gate-sims grade-equiv grade-flow-audit grade-lef grade-targets
+GRADE_PROJECT_CHECKS ?= grade-checks grade-gate-sims grade-equiv grade-flow-audit grade-lef grade-footprint grade-targets grade-bumps
 GRADE_HELD_NETLISTS = $(foreach level,$(GRADE_LEVELS),$(EQUIV_GRADE_BUILD_$(level))/final.v $(EQUIV_GRADE_BUILD_$(level))/synth.v)
 grade-project-checks:
 	@failed=0; for check in $(GRADE_PROJECT_CHECKS); do \

@@ -123,3 +123,12 @@ release-defs:
 grade-targets:
 	$(PYTHON) scripts/check_targets.py --part build/$(GRADE_PART)/place.def --top build/$(GRADE_TOP)/place.def \
 	  --lef build/$(GRADE_PART)/views/vrc_part.lef
+
+# The top's IR analysis reads the release bumps file, made from the release grid: show that the
+# grade's grid gives the same file
+.PHONY: grade-bumps
+grade-bumps:
+	@mkdir -p build/checks/grade1100
+	$(PYTHON) flow/vrc_top/bumps.py build/$(GRADE_TOP)/pdn.def -o build/checks/grade1100/vrc_top.bumps.toml
+	@cmp signoff/vrc_top.bumps.toml build/checks/grade1100/vrc_top.bumps.toml && \
+	  echo "grade1100: the grade's grid gives signoff/vrc_top.bumps.toml unchanged"

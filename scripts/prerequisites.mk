@@ -5,7 +5,7 @@
 
 # Goals that are checked while the makefiles are read. Add to the list before this file is
 # included, because the check runs where it stands.
-PREREQUISITE_GOALS += signoff handoff handoff-eco1 grade% release%
+PREREQUISITE_GOALS += signoff handoff handoff-eco1 handoff-grade grade grade-layout grade-project-checks
 
 PREREQUISITES_CHECK = env MAKE_COMMAND='$(firstword $(MAKE))' PYTHON='$(PYTHON)' LAYOUT_PYTHON='$(LAYOUT_PYTHON)' \
   SYNTH='$(firstword $(SYNTH))' PNR='$(firstword $(PNR))' SIM='$(firstword $(SIM))' EQ='$(firstword $(EQ))' \

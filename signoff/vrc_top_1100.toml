@@ -36,6 +36,7 @@ sdc = ["constraints/grade/vrc_top_mbist.sdc"]
 # Hardened partition, placed four times
 [[macro]]
 name = "vrc_part"
+report = "build/signoff/vrc_part_1100/report.json"
 lef = "build/vrc_part_1100/views/vrc_part.lef"
 gds = "build/vrc_part_1100/final.gds"
 lib = { slow = "build/vrc_part_1100/views/vrc_part_SS.lib", fast = "build/vrc_part_1100/views/vrc_part_FF.lib", typical = "build/vrc_part_1100/views/vrc_part_TT.lib" }

@@ -148,7 +148,7 @@ def test_signoff_stops_before_any_rule():
     assert "Must remake target" not in output
 
 
-@pytest.mark.parametrize("goal", ["signoff", "handoff", "handoff-eco1", "grade-1100", "release-1.1"])
+@pytest.mark.parametrize("goal", ["signoff", "handoff", "handoff-eco1", "handoff-grade", "grade", "grade-layout", "grade-project-checks"])
 def test_goal_in_copy_builds_nothing(checkout_copy, goal):
     before = files_under(checkout_copy)
     code, output, seconds = run(["make", "-j", "8", goal, f"SIGNOFF={MISSING_SIGNOFF}"], cwd=checkout_copy)

@@ -22,8 +22,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan ports
 # The tester changes scan_in and strobes scan_out once a 10 ns shift cycle in every mode, and
-# these ports reach only the heads and tails of the chains. Bound their paths to the ten core
-# cycles that fit in a shift cycle, with the shift mode's budgets, also where a chain starts or
+# these ports reach only the heads and tails of the chains. Bound their paths to ten core
+# cycles, which fit in a shift cycle, with the shift mode's budgets, also where a chain starts or
 # ends in the pclk domain.
 set_max_delay 9090 -from [get_ports {scan_in[*]}]
 set_max_delay 9090 -to [get_ports {scan_out[*]}]
