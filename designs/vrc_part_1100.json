@@ -54,6 +54,7 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
+      "+test=workload",
       "+test=workload +period_ns=0.909",
       "+test=stream +period_ns=0.909",
       "+test=directed +period_ns=0.909",
