@@ -14,20 +14,26 @@ HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 HANDOFF_TIMER = $(STA) -no_init -no_splash -threads 1 -exit
 
-# The final databases, the sign-off runs and the folder whose constraints/ those runs read
+# The final databases, the sign-off runs, the folder whose constraints those runs read and the
+# mode files' folder under it
 HANDOFF_BUILD ?= build
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_SDC_ROOT ?= .
+HANDOFF_SDC_DIR ?= constraints
 
-# The folder under both that holds the top, the partition's hand-off files that the top reads,
-# and the inputs of the TAP sequences
+# The folder under both that holds each level, each level's sign-off run, the partition's
+# hand-off files that the top reads, and the inputs of the TAP sequences
+HANDOFF_PART_DESIGN ?= vrc_part
 HANDOFF_TOP_DESIGN ?= vrc_top
+HANDOFF_PART_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_PART_DESIGN)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_DESIGN)
 HANDOFF_PART ?= $(HANDOFF)/vrc_part
 HANDOFF_TEST_LEVELS ?= vrc_part vrc_top
 HANDOFF_BIST_LOG ?= build/gsim/bist/march.log
 HANDOFF_TAP_RTL ?= rtl/vrc_tap.sv
+HANDOFF_CLK_NS ?= 0.952
 
-.PHONY: handoff handoff-files handoff-sdc handoff-views handoff-test handoff-check handoff-manifest handoff-eco1
+.PHONY: handoff handoff-files handoff-sdc handoff-views handoff-test handoff-check handoff-manifest handoff-eco1 handoff-grade
 handoff-sdc handoff-views: THREADS = $(HANDOFF_THREADS)
 
 # Every view, checked against the sign-off runs
@@ -39,12 +45,15 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-manifest
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-eco1
+	@$(MAKE) --no-print-directory handoff-grade
 
 # Layouts, netlists, wires and the partition's views, once the sign-off runs are seen to match
 handoff-files:
 	@rm -rf $(HANDOFF) $(HANDOFF_CHECK)
 	$(PYTHON) scripts/handoff_files.py collect --out $(HANDOFF) --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF) \
-	  --sdc-root $(HANDOFF_SDC_ROOT) --levels $(HANDOFF_LEVELS) --top-design $(HANDOFF_TOP_DESIGN)
+	  --sdc-root $(HANDOFF_SDC_ROOT) --sdc-dir $(HANDOFF_SDC_DIR) --levels $(HANDOFF_LEVELS) \
+	  --part-design $(HANDOFF_PART_DESIGN) --top-design $(HANDOFF_TOP_DESIGN) \
+	  --part-signoff $(HANDOFF_PART_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF)
 
 # One file for each level, mode and corner, with the port delays resolved from the registers
 # that the sign-off runs counted them from. The top's sessions read the partition's model of
@@ -54,12 +63,13 @@ handoff-sdc:
 	@label="$$(sed -n 's/^source //p' $(HANDOFF)/SOURCES)"; \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$${level}_$${mode}_$$corner; log=$(HANDOFF)/logs/sdc_$$name.log; \
-	  design=$$level; part=; if [ $$level = vrc_top ]; then design=$(HANDOFF_TOP_DESIGN); \
+	  design=$(HANDOFF_PART_DESIGN); signoff=$(HANDOFF_PART_SIGNOFF); part=; \
+	  if [ $$level = vrc_top ]; then design=$(HANDOFF_TOP_DESIGN); signoff=$(HANDOFF_TOP_SIGNOFF); \
 	    part="PART_LIB=$(HANDOFF_PART)/vrc_part_$$corner.lib PART_LEF=$(HANDOFF_PART)/vrc_part.lef"; fi; \
 	  echo "$$name: constraints"; \
 	  env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level DATABASE=$(HANDOFF_BUILD)/$$design/final.odb \
-	    SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef $$part SDC_ROOT=$(HANDOFF_SDC_ROOT) \
-	    REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$$design/timing/$$mode/$$corner/effective.sdc \
+	    SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef $$part SDC_ROOT=$(HANDOFF_SDC_ROOT) SDC_DIR=$(HANDOFF_SDC_DIR) \
+	    REFERENCE_SDC=$$signoff/timing/$$mode/$$corner/effective.sdc \
 	    SOURCE_LABEL="the final database of $$label" $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl > $$log 2>&1 || \
 	    { tail -n 20 $$log; echo "$$name: constraints failed, see $$log"; exit 1; }; \
 	done; done; done
@@ -82,7 +92,7 @@ handoff-views:
 handoff-test:
 	$(PYTHON) scripts/handoff_test.py --part-netlist $(HANDOFF_PART)/vrc_part.v \
 	  --top-netlist $(HANDOFF)/vrc_top/vrc_top.v --out $(HANDOFF) --levels $(HANDOFF_TEST_LEVELS) \
-	  --bist-log $(HANDOFF_BIST_LOG) --tap-rtl $(HANDOFF_TAP_RTL)
+	  --bist-log $(HANDOFF_BIST_LOG) --tap-rtl $(HANDOFF_TAP_RTL) --clk-ns $(HANDOFF_CLK_NS)
 
 # The netlist, wires and constraints of each mode read back in a fresh session, a thread each
 # and as many sessions at once as threads. A session that fails leaves its log and exit status
@@ -103,7 +113,8 @@ handoff-check:
 	@rm -rf $(HANDOFF_CHECK)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_SESSIONS)
 	@{ $(PYTHON) scripts/handoff_check.py $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --sources $(HANDOFF)/SOURCES \
-	  --levels $(HANDOFF_LEVELS) --top-design $(HANDOFF_TOP_DESIGN); \
+	  --levels $(HANDOFF_LEVELS) --part-design $(HANDOFF_PART_DESIGN) --top-design $(HANDOFF_TOP_DESIGN) \
+	  --part-signoff $(HANDOFF_PART_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF); \
 	  echo $$? > $(HANDOFF_CHECK)/verdict.status; } | tee $(HANDOFF_CHECK)/verdict.txt; exit $$(cat $(HANDOFF_CHECK)/verdict.status)
 
 # Sizes and digests of every file
@@ -125,4 +136,22 @@ handoff-eco1:
 	@echo "eco1: hand-off of $(HANDOFF_BUILD)/$(notdir $(ECO_BUILD)) in $(HANDOFF_ECO)"
 	@for step in handoff-files handoff-sdc handoff-views handoff-test handoff-manifest handoff-check; do \
 	  $(MAKE) --no-print-directory $$step $(HANDOFF_ECO_SETTINGS) || exit 1; \
+	done
+
+# The 1.10 GHz grade's two levels beside the release views: the same steps on the grade's final
+# databases and sign-off runs, with its constraints, its gate-level BIST run, its copy of the TAP
+# and its clock period. Point the two sign-off folders at other runs of the grade to try them.
+HANDOFF_GRADE ?= $(HANDOFF)/vrc_top_1100
+HANDOFF_GRADE_PART_SIGNOFF ?= $(HANDOFF_SIGNOFF)/vrc_part_1100
+HANDOFF_GRADE_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/vrc_top_1100
+HANDOFF_GRADE_SETTINGS = HANDOFF=$(HANDOFF_GRADE) HANDOFF_CHECK=$(HANDOFF_CHECK)_1100 \
+  HANDOFF_PART_DESIGN=vrc_part_1100 HANDOFF_TOP_DESIGN=vrc_top_1100 HANDOFF_PART=$(HANDOFF_GRADE)/vrc_part \
+  HANDOFF_PART_SIGNOFF=$(HANDOFF_GRADE_PART_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_GRADE_TOP_SIGNOFF) \
+  HANDOFF_SDC_DIR=constraints/grade HANDOFF_BIST_LOG=build/gsim_grade1100/bist/march.log \
+  HANDOFF_TAP_RTL=build/grade1100/src/rtl/vrc_tap.sv HANDOFF_CLK_NS=0.909
+
+handoff-grade:
+	@echo "grade: hand-off of $(HANDOFF_BUILD)/vrc_part_1100 and $(HANDOFF_BUILD)/vrc_top_1100 in $(HANDOFF_GRADE)"
+	@for step in handoff-files handoff-sdc handoff-views handoff-test handoff-manifest handoff-check; do \
+	  $(MAKE) --no-print-directory $$step $(HANDOFF_GRADE_SETTINGS) || exit 1; \
 	done

@@ -100,12 +100,17 @@ def main():
     parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff")
     parser.add_argument("--sources", type=Path, default=ROOT / "build/handoff/SOURCES",
                         help="the hand-off's list of the sign-off runs it was built from")
-    parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
+    parser.add_argument("--part-design", default="vrc_part", help="the sign-off run of the partition, such as a grade's")
     parser.add_argument("--top-design", default="vrc_top", help="the sign-off run of the top, such as an ECO's")
+    parser.add_argument("--part-signoff", type=Path, help="the partition's sign-off run, if not under --signoff")
+    parser.add_argument("--top-signoff", type=Path, help="the top's sign-off run, if not under --signoff")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     args = parser.parse_args()
+    runs = {"vrc_part": (args.part_design, args.part_signoff or args.signoff / args.part_design),
+            "vrc_top": (args.top_design, args.top_signoff or args.signoff / args.top_design)}
 
     report = Report()
     built = {}
@@ -117,11 +122,11 @@ def main():
     except OSError as error:
         report.item("sources", False, f"cannot read {args.sources}: {error}")
     print(f"comparing {len(args.levels) * len(args.modes) * len(args.corners)} hand-off sessions in {args.folder} "
-          f"with the sign-off runs in {args.signoff}, within {args.tolerance:g} ps", flush=True)
+          f"with the sign-off runs in {', '.join(str(runs[level][1]) for level in args.levels)}, within {args.tolerance:g} ps", flush=True)
 
     for level in args.levels:
-        design = args.top_design if level == "vrc_top" else level
-        path = args.signoff / design / "report.json"
+        design, run = runs[level]
+        path = run / "report.json"
         try:
             current = hashlib.sha256(path.read_bytes()).hexdigest()
             expected = signoff_slacks(path)

@@ -37,8 +37,8 @@ def need(path):
     return path
 
 
-def signoff_report(signoff, level):
-    path = need(signoff / level / "report.json")
+def signoff_report(run):
+    path = need(run / "report.json")
     try:
         report = json.loads(path.read_text())
         return report, report["verdict"], report["inputs"]
@@ -60,36 +60,37 @@ def same_inputs(level, inputs, files):
 def collect(args):
     """Check that each sign-off run read the layouts and constraints at hand, then copy the
     views that come from them."""
-    build, out, signoff = args.build, args.out, args.signoff
+    build, out = args.build, args.out
+    part_views = build / args.part_design / "views"
     sources = []
     for level in args.levels:
-        design = args.top_design if level == "vrc_top" else level
-        say(f"{level}: checking the final database against the sign-off run in {signoff / design}")
-        report, verdict, inputs = signoff_report(signoff, design)
+        design, run = (args.top_design, args.top_signoff) if level == "vrc_top" else (args.part_design, args.part_signoff)
+        say(f"{level}: checking the final database against the sign-off run in {run}")
+        report, verdict, inputs = signoff_report(run)
         database = need(build / design / "final.odb")
         netlist = need(build / design / "final.v")
         if netlist.stat().st_mtime < database.stat().st_mtime:
             raise HandoffError(f"{netlist} is older than {database}; write it with make netlists")
         files = {f"build/{design}/final.def": need(build / design / "final.def"),
                  f"build/{design}/final.gds": need(build / design / "final.gds")}
-        files.update({f"constraints/{level}_{mode}.sdc": need(args.sdc_root / "constraints" / f"{level}_{mode}.sdc") for mode in MODES})
+        files.update({f"{args.sdc_dir}/{level}_{mode}.sdc": need(args.sdc_root / args.sdc_dir / f"{level}_{mode}.sdc") for mode in MODES})
         if level == "vrc_top":
-            files["build/vrc_part/views/vrc_part.lef"] = need(build / "vrc_part/views/vrc_part.lef")
-            files.update({f"build/vrc_part/views/vrc_part_{corner}.lib": need(build / f"vrc_part/views/vrc_part_{corner}.lib") for corner in CORNERS})
+            files[f"build/{args.part_design}/views/vrc_part.lef"] = need(part_views / "vrc_part.lef")
+            files.update({f"build/{args.part_design}/views/vrc_part_{corner}.lib": need(part_views / f"vrc_part_{corner}.lib") for corner in CORNERS})
         differ = same_inputs(level, inputs, files)
         if differ:
             raise HandoffError(f"{level}: the sign-off run did not read these files as they are now: {', '.join(differ)}; "
                                "run sign-off again before the hand-off")
-        sources.append(f"signoff {design} {verdict} {digest(signoff / design / 'report.json')}")
+        sources.append(f"signoff {design} {verdict} {digest(run / 'report.json')}")
 
         # Copy the layout, the netlist and the sign-off run's wires of each corner
         folder = out / level
         folder.mkdir(parents=True, exist_ok=True)
         copies = [(files[f"build/{design}/final.gds"], folder / f"{level}.gds"), (netlist, folder / f"{level}.v")]
-        copies += [(need(signoff / design / "parasitics" / f"{corner}.spef"), folder / f"{level}_{corner}.spef") for corner in CORNERS]
+        copies += [(need(run / "parasitics" / f"{corner}.spef"), folder / f"{level}_{corner}.spef") for corner in CORNERS]
         if level == "vrc_part":
-            copies.append((build / "vrc_part/views/vrc_part.lef", folder / "vrc_part.lef"))
-            copies += [(build / f"vrc_part/views/vrc_part_{corner}.lib", folder / f"vrc_part_{corner}.lib") for corner in CORNERS]
+            copies.append((part_views / "vrc_part.lef", folder / "vrc_part.lef"))
+            copies += [(part_views / f"vrc_part_{corner}.lib", folder / f"vrc_part_{corner}.lib") for corner in CORNERS]
         for source, target in copies:
             shutil.copy2(need(source), target.with_suffix(target.suffix + ".partial"))
             target.with_suffix(target.suffix + ".partial").replace(target)
@@ -127,9 +128,15 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff")
     parser.add_argument("--sdc-root", type=Path, default=ROOT, help="the folder whose constraints/ the sign-off runs read")
+    parser.add_argument("--sdc-dir", default="constraints", help="the mode files' folder under that, as the sign-off runs name it")
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
+    parser.add_argument("--part-design", default="vrc_part", help="the folder under the build and sign-off folders that holds the partition")
     parser.add_argument("--top-design", default="vrc_top", help="the folder under the build and sign-off folders that holds the top")
+    parser.add_argument("--part-signoff", type=Path, help="the partition's sign-off run, if not under --signoff")
+    parser.add_argument("--top-signoff", type=Path, help="the top's sign-off run, if not under --signoff")
     args = parser.parse_args()
+    args.part_signoff = args.part_signoff or args.signoff / args.part_design
+    args.top_signoff = args.top_signoff or args.signoff / args.top_design
     try:
         collect(args) if args.step == "collect" else manifest(args)
     except (HandoffError, OSError) as error:

@@ -3,7 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] handoff_design.tcl]
 set mode $::env(MODE)
 set sdc_root [file normalize $::env(SDC_ROOT)]
-set mode_file [input_file $sdc_root/constraints/${level}_$mode.sdc]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set mode_file [input_file $sdc_root/$sdc_dir/${level}_$mode.sdc]
 set target $out/${level}_${mode}_$corner.sdc
 set source_label [expr {[info exists ::env(SOURCE_LABEL)] ? $::env(SOURCE_LABEL) : "the final database"}]
 
@@ -417,7 +418,7 @@ foreach call $calls {
 # Write the constraints in the order they were set, each under the comments of its paragraph
 set lines [list \
   "# $level, $mode mode, $corner corner" \
-  "# Written by scripts/handoff_sdc.tcl from constraints/[file tail $mode_file] on $source_label; do not edit." \
+  "# Written by scripts/handoff_sdc.tcl from $sdc_dir/[file tail $mode_file] on $source_label; do not edit." \
   "# Port delays are resolved to numbers for this corner, so the file needs no helper."]
 set shown [dict create]
 set paragraph ""

@@ -181,16 +181,16 @@ def shift_level(folder):
     return root
 
 
-def write_handoff_sdc(folder, root, out):
+def write_handoff_sdc(folder, root, out, status=0, **settings):
     """The hand-off constraints of the shift mode, written by the router as the make rule runs it."""
     out.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, LEVEL="vrc_part", MODE="shift", CORNER="SS", OUT=str(out),
                NETLIST=str(folder / "vrc_part.v"), SPEF=str(folder / "vrc_part_SS.spef"), SDC_ROOT=str(root),
-               REFERENCE_SDC=str(folder / "effective.sdc"), SOURCE_LABEL="a made-up level")
+               REFERENCE_SDC=str(folder / "effective.sdc"), SOURCE_LABEL="a made-up level", **settings)
     run = subprocess.run([*router_command(1), str(WRITER)], env=env, cwd=ROOT, capture_output=True, text=True,
                          timeout=300)
     print(run.stdout[-3000:], run.stderr[-3000:])
-    assert run.returncode == 0
+    assert (run.returncode == 0) == (status == 0)
     return out / "vrc_part_shift_SS.sdc"
 
 
