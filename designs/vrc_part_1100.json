@@ -55,7 +55,6 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=workload +period_ns=0.909",
       "+test=stream +period_ns=0.909",
       "+test=directed +period_ns=0.909",
       "+test=malformed +period_ns=0.909",

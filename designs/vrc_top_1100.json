@@ -76,7 +76,6 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=workload +period_ns=0.909",
       "+test=stream +period_ns=0.909",
       "+test=directed +period_ns=0.909",
       "+test=malformed +period_ns=0.909",
