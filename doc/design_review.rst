@@ -519,3 +519,146 @@ to ER10. The fixes are in *Rosebay-VRC specification*, ECO 1, and
      - lockup check, scan shift through all 214 chains on the ECO netlist,
        hand-off check
      - passed (run 11)
+
+Speed grade review
+==================
+
+The 1.10 GHz grade (*Rosebay-VRC specification*, Speed grade 1.10 GHz) was
+reviewed twice. The plan's own review gave G1 to G5, which the plan fixed
+before the work began. A second review of the grade as first built, made from
+the statement of work, the plan and the grade's files alone, gave GR1 to GR9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - Keeping the top's 300 ps of a crossing leaves the partition 579 ps and
+       no term for the skew and OCV between the two levels' registers, so
+       both levels can close while the flat crossing fails.
+     - serious
+     - The split keeps 30 ps for what flat timing sees beyond the levels'
+       own runs, sized from release 1.0's crossing (29.0 ps), and takes it
+       from the partition's share (549 ps, port delays of 330 ps). Flat timing
+       judges every crossing.
+     - flat check of the grade (``make grade-checks``), with the worst path
+       across any partition boundary and the ``hit_data`` crossing in every
+       mode and corner: crossing +14.7 ps in release 1.0, -28.3 ps with
+       release 1.0's layout timed at 909 ps, +73.0 ps in the grade (hold at FF
+       +41.2 ps)
+     - passed (run 12)
+   * - G2
+     - The plan asked hold at FF only.
+     - minor
+     - Setup and hold at SS in every mode, hold also at FF.
+     - sign-off timing of both grade levels in all four modes at SS and FF;
+       flat hold at SS and FF
+     - passed (run 12)
+   * - G3
+     - A grade patch on release 1.1's copy would change the ECO round.
+     - minor
+     - The grade copies the sources to ``build/grade1100/src``; release 1.1
+       keeps ``build/eco1/src`` with the ECO 1 patch alone.
+     - ``make release-defs`` in ``make signoff``: the release 1.0 and 1.1
+       DEFs against the digests that run 11 signed off
+     - open until the clean ``make signoff`` of run 12 ends
+   * - G4
+     - A fixed outline and synthesis at 0.909 ns can push first placement
+       past the 62% band.
+     - minor
+     - At most about 3% of added cell area, checked at the first synthesis.
+     - synthesis area against release 1.0 (-0.6%), ``make grade-targets``
+       on the first placement (61.6%)
+     - passed (run 12)
+   * - G5
+     - Pins may slide along the edge and open the chip's routes.
+     - minor
+     - Every pin's layer, shape and place kept from release 1.0.
+     - ``make grade-lef``: pins and obstructions of both levels against
+       release 1.0, 0 differences
+     - passed (run 12)
+   * - GR1
+     - The 30 ps term binds nothing on the ``hit_data`` crossing: the
+       partition's port register drives its pin with about 190 ps in hand,
+       and the difference it is sized from arises in the top's spine
+       wiring, where the grade's top runs carry no term. The term is also
+       sized from one path.
+     - serious
+     - None in this release: the top's timer has no fan-out query for a
+       list of the crossing's capture registers in the constraints, and the
+       plan allows the term on the partition's side. Flat timing is the
+       judge of every crossing.
+     - flat check of the grade: worst setup across any partition boundary
+       +73.0 ps, hold +41.2 ps, both on the ``hit_data`` crossing
+     - open: weakness
+   * - GR2
+     - The flat check gave the worst path into the merge, which in the grade
+       is inside the top, and compared it with release 1.0's crossing.
+     - minor
+     - Each flat session reports the worst setup and hold across any
+       partition boundary and across the ``hit_data`` crossing, and the
+       grade's check judges them.
+     - ``make grade-checks`` (the crossing table)
+     - passed (run 12)
+   * - GR3
+     - No digest of release 1.0's top or release 1.1's DEF was committed, so
+       a shared script's change could move them unseen.
+     - serious
+     - ``grade/release_defs.sha256`` holds the three DEF digests of run 11,
+       and ``make release-defs`` runs in ``make signoff``.
+     - ``make release-defs`` (fails on a changed digest)
+     - open until the clean ``make signoff`` of run 12 ends
+   * - GR4
+     - The grade top's sign-off could read release 1.0's partition run for
+       the levels check and the partitions' power.
+     - minor
+     - The grade top's partition entry names the grade partition's run.
+     - ``levels`` and ``power`` of ``vrc_top_1100``
+     - passed (run 12)
+   * - GR5
+     - The hand-off's TAP sequences give the capture pulses 0.952 ns apart,
+       which would test the faster grade at the old speed.
+     - serious
+     - The grade's hand-off takes the capture period of its locked limits.
+     - ``make handoff-grade``
+     - open until the hand-off of release 1.2
+   * - GR6
+     - The locked gate-level BIST and four-state benches fix the clock at
+       0.952 ns, so the BIST run cannot be made at 0.909 ns.
+     - minor
+     - The gate-level runs have no delays and count cycles, so the period
+       does not change the count. ``mbist`` is timed at 0.909 ns by
+       sign-off.
+     - ``make grade-gate-sims`` (BIST cycle count), ``mbist`` slack of both
+       grade levels
+     - passed (run 12)
+   * - GR7
+     - The LEF comparison covers pins only, not macro places, the grid or
+       the clock H.
+     - minor
+     - A DEF comparison of both levels with release 1.0.
+     - ``make grade-footprint``: blocks, clock H and grid of both levels
+       equal; the trunk's entry buffer beside the ``clk`` pin is legalized
+       one row from its release 1.0 place, which the check notes
+     - passed (run 12)
+   * - GR8
+     - No grade check holds first placement to the 62% band.
+     - minor
+     - The release's target check runs on the grade's first placement.
+     - ``make grade-targets`` (61.6%)
+     - passed (run 12)
+   * - GR9
+     - A grade step without the grade's partition folder would read release
+       1.0's partition silently.
+     - minor
+     - The grade's rules always name the grade's partition folder and
+       netlists. No check stops a step that leaves them out.
+     - ``make grade-checks`` shows which constraints each session read, not
+       which partition
+     - open: partly fixed

@@ -431,6 +431,42 @@ The figures below come from the clean ``make signoff`` of commit ``d8c3dfa``
   ``hit_data`` path into the merge, hold +3.1 ps), and the partition clock pins
   see the top's clock at 241.3 to 243.7 ps.
 
+Release 1.2
+===========
+
+Release 1.2 is the release 1.1 function at 1.10 GHz, with ``clk`` at 0.909 ns
+in the functional, capture and memory test modes. Both levels were built again
+from synthesis, so the netlists, the placement of the cells and the clock
+trees inside the partitions are new, but the block keeps release 1.0's
+outline, every pin's layer, shape and place, the SRAM and partition places,
+the power grid and the clock H. A chip floorplanned for release 1.0 takes it
+unchanged. The registers and the driver interface are those of release 1.1.
+The points below differ from the sections above. The figures come from the
+clean ``make signoff`` of run 12 and the hand-off built on the release 1.2
+commit.
+
+- Port budgets: the block's port delays keep their values in picoseconds
+  (380 ps on the ray ports, 475 ps on the depth and result ports, 430 ps on
+  the fill ports), so they take a larger share of the 909 ps cycle.
+- Clock: the top's share at the partition clock pins is 221.9 to 222.4 ps, the
+  latest register sees the clock 522.5 ps after the ``clk`` pin, and the skew
+  over all flops and latches is 54.6 ps (flat timing at SS).
+- Timing: flat timing of the block gives setup +11.0 ps (inside the merge) and
+  hold +5.4 ps at FF and +13.7 ps at SS. The ``hit_data`` crossing into the
+  merge has +73.0 ps of setup.
+- Power: 69.5 mW a partition and 315.4 mW for the block in the dense-march
+  window at SS, 5.1% more than release 1.0. The top's drop is 1.49% at VDD and
+  1.64% at VSS against 1.9%, and a partition's 0.15% against 0.5%.
+- Scan: 214 chains of 348 to 356 flops, so each pattern takes 356 shift
+  cycles at 10 ns. Use the release 1.2 chain files, since every chain's
+  contents moved. The capture pulses are 0.909 ns apart, and the hand-off's TAP
+  sequences say so.
+- Memory BIST: 2,590 cycles, 2.35 us at 1.10 GHz. The gate-level run counts
+  cycles without delays, and the memory test mode is timed at 0.909 ns by
+  sign-off.
+- Hand-off: ``make handoff`` writes both grade levels' views into
+  ``build/handoff/vrc_top_1100``, and checks them as it checks the others.
+
 What rests on estimates or was not checked
 ==========================================
 

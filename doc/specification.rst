@@ -975,6 +975,170 @@ cells. A later release that wants metal-only changes needs the following.
 - An exception in the statement of work for cells that do not yet serve the
   function.
 
+Speed grade 1.10 GHz
+====================
+
+Release 1.2 is the release 1.1 function closed at 1.10 GHz, with ``clk`` at
+0.909 ns in ``func``, ``capture`` and ``mbist``. Shift stays at 10 ns on the
+core clock pin, and ``pclk`` (10 ns) and ``tck`` (20 ns) stay asynchronous.
+Every other target of release 1.0 stands: setup at SS and hold at SS and FF in
+every mode with 30 ps and 8 ps of uncertainty and 5% OCV, the port delays in
+picoseconds, insertion, skew, the SLVT share, IR drop at the grade's own power,
+chains, lockups, BIST and the throughput in cycles.
+
+The grade is a new implementation of both levels from synthesis, not an ECO,
+and it is pin- and footprint-compatible with release 1.0. A chip floorplanned
+for release 1.0 takes it unchanged: the partition (222.264 x 133.380 um) and
+top (456.732 x 329.130 um) outlines, every pin's layer, shape and place, the
+macro places, the power grid and the clock H are those of release 1.0.
+
+Sources and builds
+------------------
+
+``make grade-sources``, which every grade target runs first, copies the
+release sources to ``build/grade1100/src`` and applies the ECO 1 patches, then
+any patch in ``grade/``. ``make grade`` builds both levels to GDS. Release 1.1 keeps its
+own copy under ``build/eco1/src`` with the ECO 1 patch alone, and ``make``
+still builds release 1.0 from ``rtl/``. The grade's levels build in
+``build/vrc_part_1100`` and ``build/vrc_top_1100`` with the release levels'
+flow scripts; module, port, clock and mode names are unchanged, and the
+grade's top places the grade's own partition. The testbench, its cases and the
+ECO 1 bench patch are used as they stand. Eleven of the twelve bench runs take
+``+period_ns=0.909``. The twelfth is ``+test=workload`` alone, because the
+locked power workload names that run and adds the period itself, and the
+design check allows twelve runs. The bench check runs it at the bench's
+default period, and the power and IR checks run it at 0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0 and 1.1
+     - Grade
+   * - sign-off configurations
+     - ``vrc_part``, ``vrc_top``, ``vrc_top-eco1``
+     - ``vrc_part_1100``, ``vrc_top_1100``
+   * - constraints
+     - ``constraints/vrc_*``
+     - ``constraints/grade/``
+   * - synthesis leakage price
+     - 0.3
+     - 0.1
+   * - partition core
+     - sized from the netlist
+     - held at 490 rows of 4,116 sites
+
+The grade's constraints differ from the release's in the period, in the bounds
+of one core period on the crossings between ``clk``, ``pclk`` and ``tck`` and
+on ``rst_n`` (909 ps), in the scan port bounds of ten core cycles (9,090 ps),
+and in the partition's port split below.
+
+Port split
+----------
+
+Every partition pin is registered on both sides of the boundary, so a
+crossing holds the partition's port register and its wire to the north edge,
+the top's channel wire and register, and the skew between the two trees. In
+release 1.0 the top took 300 ps of the cycle and the partition the rest less
+uncertainty. At 0.909 ns that would leave 909 - 300 - 30 = 579 ps, and no
+room for what neither level's own run can see. Flat timing sees it: in
+release 1.0 the crossing from ``u_part1`` ``hit_data[77]`` to
+``u_merge.arrive_data[173]`` read +43.7 ps in the top's sign-off with the
+partition's views and +14.7 ps in flat timing, 29.0 ps less. The top's own
+flow, which extracts the wires as flat timing does, read +14.0 ps on the same
+path, so 0.7 ps of the difference is the views' clock and OCV model and 28.3 ps
+is sign-off's extraction against the flow's.
+
+The grade keeps a term of 30 ps for both and takes it from the partition's
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Share of a crossing
+     - Release 1.0 (ps)
+     - Grade (ps)
+   * - cycle
+     - 952
+     - 909
+   * - setup uncertainty
+     - 30
+     - 30
+   * - top: channel wire, register and skew
+     - 300
+     - 300
+   * - flat against the levels' runs
+     - 0
+     - 30
+   * - partition: port register and wire to the pin
+     - 622
+     - 549
+
+The partition's port delays are therefore 330 ps in every mode, and its
+sign-off configuration holds them to at least 330 ps. Flat timing of the grade
+judges every crossing, and the ``hit_data`` to ``u_merge.arrive_data``
+crossing's slack is given for each run in the run records.
+
+Synthesis and utilization
+-------------------------
+
+First placement of a partition must land within the project's band around
+62%. Release 1.0 placed at 61.8%, and each 1% of added cell area raises that by
+about 0.38 points, so the grade's synthesis may add at most about 3% of cell
+area over release 1.0's first synthesis. A lower leakage price lets synthesis
+reach for the faster thresholds where the shorter cycle needs them.
+
+The grade's first synthesis against release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - First synthesis
+     - Partition, 1.0
+     - Partition, grade
+     - Top, 1.0
+     - Top, grade
+   * - cells
+     - 58,918
+     - 57,856
+     - 26,035
+     - 25,801
+   * - cell area (um2, SRAMs included)
+     - 16,357.0
+     - 16,259.3 (-0.6%)
+     - 6,692.3
+     - 6,686.9 (-0.1%)
+   * - SLVT cells
+     - 2.4%
+     - 9.3%
+     - 0.4%
+     - 1.2%
+   * - first placement
+     - 61.8%
+     - 61.6%
+     -
+     -
+
+The partition's core is held at release 1.0's 490 rows of 4,116 sites. Its
+netlist alone would have asked for 489 rows of 4,101 sites.
+
+Closure
+-------
+
+The levers were taken in this order: threshold voltage, then sizing and
+buffering of the spine and of the partition's long nets, then placement of the
+port registers, and only then an RTL stage on the top's hit path. No stage may
+add latency in the lane step loop.
+
+The first lever was enough. With leakage priced at 0.1 instead of 0.3,
+synthesis met the 909 ps estimate with 10 ps to spare at a smaller area, and
+the layout's repair then took the remaining paths with sizing alone. Neither
+level needed new buffering of the spine, a port register moved, or an RTL
+change, so ``grade/`` holds no patch. Run 12 gives the figures stage by stage.
+
 Sizes and margins
 =================
 

@@ -132,3 +132,7 @@ grade-bumps:
 	$(PYTHON) flow/vrc_top/bumps.py build/$(GRADE_TOP)/pdn.def -o build/checks/grade1100/vrc_top.bumps.toml
 	@cmp signoff/vrc_top.bumps.toml build/checks/grade1100/vrc_top.bumps.toml && \
 	  echo "grade1100: the grade's grid gives signoff/vrc_top.bumps.toml unchanged"
+
+# Picture of the grade's routed top for the run record
+runs/vrc_top_1100_final.png: build/$(GRADE_TOP)/final.def flow/picture.tcl $(GRADE_PART_VIEWS)
+	$(call logged,$(GRADE_TOP): picture,env QT_QPA_PLATFORM=offscreen LEVEL=vrc_top OUT=build/$(GRADE_TOP) PART_OUT=build/$(GRADE_PART) STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl,build/$(GRADE_TOP)/picture.log)

@@ -17,6 +17,24 @@ vrc_part,setup_slack_ns,0.033251
 vrc_part,synth_cells,58906
 vrc_part,timed_endpoints,138196
 vrc_part,wire_length_um,583418
+vrc_part_1100,bench_dense_end_ns,10627
+vrc_part_1100,bench_dense_start_ns,6653
+vrc_part_1100,bench_lanes,3
+vrc_part_1100,bench_tile_cycles,4867
+vrc_part_1100,bench_tile_samples,50601
+vrc_part_1100,cell_area_um2,11587.5
+vrc_part_1100,core_area_um2,19563.7
+vrc_part_1100,die_area_um2,29645.6
+vrc_part_1100,excepted_endpoints,288
+vrc_part_1100,exceptions,14
+vrc_part_1100,hold_slack_ns,0.005707
+vrc_part_1100,max_delays_ns,9.09
+vrc_part_1100,period_ns,0.909
+vrc_part_1100,power_mw,69.5076
+vrc_part_1100,setup_slack_ns,0.038615
+vrc_part_1100,synth_cells,57844
+vrc_part_1100,timed_endpoints,138196
+vrc_part_1100,wire_length_um,565161
 vrc_top,bench_dense_end_ns,11101
 vrc_top,bench_dense_start_ns,6935
 vrc_top,bench_lanes,3
@@ -55,3 +73,22 @@ vrc_top-eco1,synth_cells,26045
 vrc_top-eco1,tile_lane_cycles,14559
 vrc_top-eco1,timed_endpoints,74040
 vrc_top-eco1,wire_length_um,619831
+vrc_top_1100,bench_dense_end_ns,10627
+vrc_top_1100,bench_dense_start_ns,6653
+vrc_top_1100,bench_lanes,3
+vrc_top_1100,bench_tile_cycles,4867
+vrc_top_1100,bench_tile_samples,50601
+vrc_top_1100,cell_area_um2,5367.92
+vrc_top_1100,core_area_um2,26387.9
+vrc_top_1100,die_area_um2,150324
+vrc_top_1100,excepted_endpoints,2780
+vrc_top_1100,exceptions,38
+vrc_top_1100,hold_slack_ns,0.008339
+vrc_top_1100,max_delays_ns,19.999
+vrc_top_1100,period_ns,0.909
+vrc_top_1100,power_mw,315.351
+vrc_top_1100,setup_slack_ns,0.022916
+vrc_top_1100,synth_cells,25789
+vrc_top_1100,tile_lane_cycles,14601
+vrc_top_1100,timed_endpoints,74036
+vrc_top_1100,wire_length_um,643226

@@ -3,8 +3,8 @@
 Rosebay-VRC is a voxel ray-cast hidden-surface resolver for a tile-based deferred GPU. For each
 32x32-pixel tile it marches one ray per pixel through a 64-cubed brick volume, finds the first
 voxel inside a density window and merges it with the rasterized opaque depth. It is built on
-ASAP7 for 1.05 GHz as four identical hardened partitions (`vrc_part`, three march lanes each)
-around a top (`vrc_top`) with 56 SRAM macros.
+ASAP7 for 1.05 GHz, with a 1.10 GHz grade, as four identical hardened partitions (`vrc_part`,
+three march lanes each) around a top (`vrc_top`) with 56 SRAM macros.
 
 ![Routed top level](runs/vrc_top_final.png)
 
@@ -13,6 +13,57 @@ and the review of the plan in `doc/design_review.rst`. The tools that run each s
 `tools/README.rst`. The project also needs the installed sign-off command `signoff`, which judges
 every level; only its SIGNOFF PASS counts as signed off. The RTL is frozen: a change now needs a
 reason from a report, a review or a failing test.
+
+## Release 1.2: the 1.10 GHz grade
+
+Release 1.2 is the release 1.1 function closed at 1.10 GHz (`clk` at 0.909 ns in `func`,
+`capture` and `mbist`). It is a new implementation of both levels from synthesis,
+pin- and footprint-compatible with release 1.0: the outlines, every pin's layer, shape and place,
+the macro places, the power grid and the clock H are release 1.0's (specification, Speed grade
+1.10 GHz). The grade builds from its own copy of the release 1.1 sources (`build/grade1100/src`),
+with its own constraints (`constraints/grade/`), into `build/vrc_part_1100` and
+`build/vrc_top_1100`, and signs off as `vrc_part_1100` and `vrc_top_1100`. No RTL change was
+needed: a lower leakage price in synthesis (0.1 against 0.3) let both levels close with sizing
+alone (run 12).
+
+To build each release:
+
+- `make flow` (or `make gds netlists`) builds release 1.0 into `build/vrc_part` and `build/vrc_top`.
+- `make eco-layout` builds the release 1.1 top into `build/vrc_top_eco1` from the routed release
+  1.0 top.
+- `make grade` builds release 1.2, both levels to GDS and netlists.
+- `make signoff` builds all three and signs off `vrc_part`, `vrc_top`, `vrc_top-eco1`,
+  `vrc_part_1100` and `vrc_top_1100`, then runs every project check of the three releases.
+- `make handoff` writes the views of every release into `build/handoff` (`vrc_part`, `vrc_top`,
+  `vrc_top_eco1`, `vrc_top_1100`).
+
+Whole sign-off runs of `vrc_part_1100` and `vrc_top_1100` with `--record` on commit `da46a71`
+(run 12) end in SIGNOFF PASS, with 28 and 29 checks, and their figures are in
+`runs/signoff.csv`. The grade's figures below come from those runs and from the grade's project
+checks on the same build (flat timing, clock tree, layout figures).
+
+| Target | Specification | Release 1.0 (1.05 GHz) | Release 1.2 (1.10 GHz) | State |
+|---|---|---|---|---|
+| Core clock | 1.05 GHz, then 1.10 GHz for the grade | 0.952 ns | 0.909 ns | met |
+| Footprint against release 1.0 | outlines, pins, macro places, grid, clock H | 222.264 x 133.380 um, 456.732 x 329.130 um | the same; LEF pins and obstructions of both levels, blocks, clock H and grid unchanged | met (`make grade-lef`, `make grade-footprint`) |
+| First synthesis, cell area | at most about 3% over release 1.0 | 16,357.0 um2 partition, 6,692.3 um2 top | 16,259.3 um2 (-0.6%), 6,686.9 um2 (-0.1%) | met |
+| Partition utilization | 62% at first placement | 61.8% | 61.6% | met (`make grade-targets`) |
+| Setup at SS, every mode | no negative slack | partition +33.3 ps, top +38.4 ps (sign-off); flat +14.7 ps | partition +38.6 ps, top +22.9 ps (sign-off); flat +11.0 ps | met |
+| Hold at SS and FF, every mode | no negative slack | partition +1.5 ps, top +6.2 ps (sign-off); flat +3.1 ps | partition +5.7 ps, top +8.3 ps (sign-off); flat +5.4 ps at FF, +13.7 ps at SS | met |
+| `hit_data` crossing into the merge, flat | no negative slack | +14.7 ps (-28.3 ps timed at 0.909 ns) | +73.0 ps setup, +41.2 ps hold | met (flat check) |
+| Port split of a crossing | top 300 ps, uncertainty 30 ps | partition 622 ps | partition 549 ps, 30 ps kept for flat timing | met (sign-off port budgets) |
+| Clock at the partition pins | at most 250 ps | 241.1 to 243.5 ps | 221.9 to 222.4 ps | met (flat check) |
+| Clock insertion and skew | 650 ps, 120 ps | 540.1 ps, 54.7 ps | 522.5 ps, 54.6 ps | met (flat check) |
+| SLVT share | at most 28% | 9.0% partition, 8.1% top, 8.9% in all | 11.2% partition, 9.7% top, 11.0% in all | met |
+| Cells routed | 65,000 a partition, 295,000 in all | 68,104 and 33,748, 306,164 in all | 68,963 and 33,634, 309,486 in all | met |
+| IR drop | 0.5% partition, 1.9% top | partition 0.122% / 0.138%, top 1.42% / 1.56% (VDD / VSS) | partition 0.15% / 0.13%, top 1.49% / 1.64% (VDD / VSS) | met |
+| Power, dense-march window at SS | measured | 66.1 mW a partition, 300.1 mW in all | 69.5 mW a partition, 315.4 mW in all (+5.1%) | measured |
+| Throughput tile | tile cycles x lanes at most 16,000 | 4,853 x 3 = 14,559 (4.62 us at 0.952 ns) | 4,867 x 3 = 14,601 (4.42 us at 0.909 ns) | met (sign-off goals) |
+| Scan chains | at most 400 flops, within 5% | 214 of 348 to 355 | 214 of 348 to 356; all shift in the netlist simulation | met |
+| Memory BIST on the final netlist | within 50,000 cycles | 2,590 cycles | 2,590 cycles (2.35 us at 0.909 ns) | met |
+| Mutants, all / control | 85% of 30, 70% of 20 | partition 28/30, 19/20; top 29/30, 18/20 | partition 28/30, 19/20; top 29/30, 18/20 | met |
+| Coverage, lines / branches | 90% | 100% / 100% partition, 99.9% / 99.7% top | 100% / 100% partition, 99.9% / 99.7% top | met |
+| Equivalence | netlist against RTL | proved | both levels proved against the grade's RTL, final and synthesis netlists | met |
 
 ## Release 1.1
 
@@ -179,7 +230,7 @@ pictures, OpenSTA (`sta`) for the hand-off timing, `FLOW_HOME` with `platforms/a
 clone that holds the release commit `97ef735`, which `make eco-partition` reads (a shallow clone
 or a tarball lacks it, so clone the whole history or run `git fetch --unshallow`). `make
 prerequisites` lists every item and names those that are missing. `make signoff`, `make handoff`
-and the grade's and release targets run the same check while make reads the makefiles, so they
+and the grade's long targets run the same check while make reads the makefiles, so they
 stop within a second, before anything is built, and name every missing item:
 
     $ make signoff PYTHON=/usr/bin/python3
@@ -188,6 +239,13 @@ stop within a second, before anything is built, and name every missing item:
     scripts/prerequisites.mk:28: *** missing prerequisites of make signoff: pytest for /usr/bin/python3 (PYTHON). Nothing was built; make prerequisites shows every item.  Stop.
 
 `SKIP_PREREQUISITES=1` leaves the check out, for debugging only.
+
+For the 1.10 GHz grade, CI copies the grade's sources and runs the lock, design and bench
+checks of `vrc_part_1100` and `vrc_top_1100`. The grade's layout, its whole sign-off runs and its
+project checks (`make grade-project-checks`: flat timing with every partition crossing, clock
+tree, layout figures, gate-level runs, equivalence, flow audit, LEF and DEF footprint against
+release 1.0, the grade's bumps and the first placement's utilization), and the check that the
+release 1.0 and 1.1 DEFs are unchanged (`make release-defs`), run only in `make signoff`.
 
 For ECO 1, CI runs the ECO configuration's lock, design and bench checks (the release runs and
 the three tie runs on the patched copy) and `make eco-model` (the patched model's tests, and
