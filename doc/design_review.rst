@@ -567,7 +567,7 @@ the statement of work, the plan and the grade's files alone, gave GR1 to GR9.
        keeps ``build/eco1/src`` with the ECO 1 patch alone.
      - ``make release-defs`` in ``make signoff``: the release 1.0 and 1.1
        DEFs against the digests that run 11 signed off
-     - open until the clean ``make signoff`` of run 12 ends
+     - passed (run 12: all three equal in the clean build)
    * - G4
      - A fixed outline and synthesis at 0.909 ns can push first placement
        past the 62% band.
@@ -613,7 +613,7 @@ the statement of work, the plan and the grade's files alone, gave GR1 to GR9.
      - ``grade/release_defs.sha256`` holds the three DEF digests of run 11,
        and ``make release-defs`` runs in ``make signoff``.
      - ``make release-defs`` (fails on a changed digest)
-     - open until the clean ``make signoff`` of run 12 ends
+     - passed (run 12: all three equal in the clean build)
    * - GR4
      - The grade top's sign-off could read release 1.0's partition run for
        the levels check and the partitions' power.
@@ -626,8 +626,9 @@ the statement of work, the plan and the grade's files alone, gave GR1 to GR9.
        which would test the faster grade at the old speed.
      - serious
      - The grade's hand-off takes the capture period of its locked limits.
-     - ``make handoff-grade``
-     - open until the hand-off of release 1.2
+     - ``make handoff-grade`` on the release 1.2 commit: the TAP sequences
+       give the pulses 0.909 ns apart, and the check passed 74 of 74 items
+     - passed (run 12)
    * - GR6
      - The locked gate-level BIST and four-state benches fix the clock at
        0.952 ns, so the BIST run cannot be made at 0.909 ns.

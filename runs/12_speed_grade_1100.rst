@@ -219,7 +219,54 @@ run, equivalence of both levels' final and synthesis netlists, the flow audit,
 the LEF and DEF footprint against release 1.0, the bumps, and first placement
 at 61.6%.
 
-CLEAN_RUN
+Clean ``make signoff``
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14`` ran from a fresh clone of commit
+``da46a71`` with an empty build folder, from 22:34 UTC. It rebuilt all five
+levels by 23:04 (release 1.0's partition and top, release 1.1's ECO top and
+both grade levels), then signed off ``vrc_part`` and ``vrc_top`` with
+``--record``. At 00:17, during ``vrc_top-eco1``'s run, the kernel's
+out-of-memory killer stopped it: two ``--release`` runs of the grade in
+another clone shared the machine, and the three runs' timing sessions took
+all 47 GB. Its remaining steps, the runs of ``vrc_top-eco1``,
+``vrc_part_1100`` and ``vrc_top_1100`` with ``--record`` and every project
+check, were then run by hand in the same clone and build with the recipe's
+own commands (12 jobs a run), from 00:28 to 02:18. No step was run twice
+with a different result, but the five configurations were not signed off by
+one uninterrupted ``make signoff``, and its wall time from an empty folder was
+not measured: 103 minutes until the stop, and 110 minutes for the rest.
+
+::
+
+    SIGNOFF PASS vrc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vrc_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS vrc_part_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vrc_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    == release-defs: pass
+    == grade-checks: pass
+    == grade-footprint: pass
+    == eco-legacy-bench: FAIL, 8 passed, 1 failed, the apb run as the known miss at 0x034
+    project checks: 0 failed
+
+The release 1.0 and 1.1 DEFs equal run 11's (``make release-defs``), the
+grade's DEFs equal the working build's, and the recorded figures equal those
+committed from the working build's runs. The flat check of the grade read the
+same table as above, every crossing included.
+
+Release runs
+------------
+
+On the release 1.2 commit ``c852d88``, in the working build, the whole runs
+with ``--release`` passed::
+
+    SIGNOFF PASS vrc_part_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vrc_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff-grade`` on that commit wrote ``build/handoff/vrc_top_1100``
+(45 files, 1,099.5 MB) and its check passed 74 of 74 items, the largest
+slack difference 0.805 ps (partition shift setup at SS, as in release 1.0).
 
 What stays open
 ---------------

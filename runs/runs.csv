@@ -33,3 +33,7 @@ record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,
 11,vrc_top_eco1,d8c3dfa,gds,11.7,0.0,6.2,,0,150324.2,126803,85,33876,typed from the logs of the ECO stage (scripts/run_row.py follows a level from its netlist and the ECO starts from the release database); clean make signoff from a fresh clone; timing of final
 12,vrc_part_1100,14cda5c,gds,33.3,0.0,5.4,0,0,29645.6,18667,63,68963,"first grade build at 0.909 ns, leakage price 0.1; the second build from da46a71 gave the same DEF; scripts/run_row.py; timing of final"
 12,vrc_top_1100,14cda5c,gds,11.0,0.0,8.6,0,0,150324.2,126834,85,33634,"first grade build at 0.909 ns, leakage price 0.1; the second build from da46a71 gave the same DEF; scripts/run_row.py; timing of final"
+12,vrc_part_1100,da46a71,gds,33.3,0.0,5.4,0,0,29645.6,18667,63,68963,"clean make signoff from a fresh clone (killed by the out-of-memory killer in the third sign-off run, then finished by hand in the same build); scripts/run_row.py; timing of final"
+12,vrc_top_1100,da46a71,gds,11.0,0.0,8.6,0,0,150324.2,126834,85,33634,"clean make signoff from a fresh clone (killed by the out-of-memory killer in the third sign-off run, then finished by hand in the same build); scripts/run_row.py; timing of final"
+12,vrc_part,da46a71,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; DEF equal to run 11's; scripts/run_row.py; timing of final
+12,vrc_top,da46a71,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,clean make signoff from a fresh clone; DEF equal to run 11's; scripts/run_row.py; timing of final

@@ -37,10 +37,23 @@ To build each release:
 - `make handoff` writes the views of every release into `build/handoff` (`vrc_part`, `vrc_top`,
   `vrc_top_eco1`, `vrc_top_1100`).
 
-Whole sign-off runs of `vrc_part_1100` and `vrc_top_1100` with `--record` on commit `da46a71`
-(run 12) end in SIGNOFF PASS, with 28 and 29 checks, and their figures are in
-`runs/signoff.csv`. The grade's figures below come from those runs and from the grade's project
-checks on the same build (flat timing, clock tree, layout figures).
+**Release 1.2 is commit `c852d88`, and both of its levels are signed off.** The whole runs of
+`vrc_part_1100` and `vrc_top_1100` with `--record` on commit `da46a71` end in SIGNOFF PASS (28
+and 29 checks, figures in `runs/signoff.csv`), and with `--release` on `c852d88` in SIGNOFF PASS
+(29 and 30 checks, the record included). `make handoff-grade` on `c852d88` wrote the grade's
+views into `build/handoff/vrc_top_1100` (45 files, 1,099.5 MB), and its check passed 74 of 74
+items, slacks within 0.805 ps of sign-off.
+
+A `make signoff` from a fresh clone of `da46a71` with an empty build folder rebuilt all five
+levels and signed off `vrc_part` and `vrc_top`, and was then stopped by the kernel's
+out-of-memory killer during `vrc_top-eco1`'s run, while two release runs shared the machine.
+Its remaining steps (the runs of `vrc_top-eco1`, `vrc_part_1100` and `vrc_top_1100` with
+`--record`, and every project check) were run by hand in the same clone and build with the
+recipe's commands: all five configurations end in SIGNOFF PASS, every project check of the
+three releases passes, the release 1.0 and 1.1 DEFs are unchanged (`make release-defs`), and the
+grade's DEFs and recorded figures equal the working build's (run 12). A single uninterrupted
+`make signoff` of the five configurations is therefore still to be shown; the two parts took
+103 and 110 minutes. The grade's figures below come from these runs.
 
 | Target | Specification | Release 1.0 (1.05 GHz) | Release 1.2 (1.10 GHz) | State |
 |---|---|---|---|---|
