@@ -222,6 +222,38 @@ at 61.6%.
 Clean ``make signoff``
 ----------------------
 
+Two clean runs were made. The second is the one that counts: ``make signoff
+THREADS=8 SIGNOFF_JOBS=14`` from a fresh clone of commit ``f421fbd`` with an
+empty build folder and no other run on the machine, from 03:15 to 06:01 UTC
+on 26 December (9,982 s, 2 h 46 min), in one uninterrupted run. It rebuilt
+the five levels by 03:45 (30 min), signed off the five configurations with
+``--record`` by 05:40, and ran every project check of the three releases by
+06:01; ``make`` ended with status 0. Between ``c852d88`` and ``f421fbd``
+only documents, run tables and a test changed.
+
+::
+
+    SIGNOFF PASS vrc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vrc_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS vrc_part_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vrc_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    == release-defs: pass
+    == grade-lef: pass
+    == grade-footprint: pass
+    == grade-targets: pass
+    == eco-legacy-bench: FAIL, 8 passed, 1 failed, the apb run as the known miss at 0x034
+    project checks: 0 failed
+
+All five final DEFs have the SHA-256 of the working build's (the release 1.0
+and 1.1 DEFs those of run 11, checked by ``make release-defs``), and the
+five ``--record`` runs rewrote ``runs/signoff.csv`` with no difference from
+the committed table. The four flow-built levels have rows with commit
+``f421fbd`` in ``runs/runs.csv``; the ECO top has none, since its build is an
+ECO stage that ``scripts/run_row.py`` does not follow (its DEF equals run 11's).
+
+The first try, below, ran from commit ``da46a71``.
+
 ``make signoff THREADS=8 SIGNOFF_JOBS=14`` ran from a fresh clone of commit
 ``da46a71`` with an empty build folder, from 22:34 UTC. It rebuilt all five
 levels by 23:04 (release 1.0's partition and top, release 1.1's ECO top and

@@ -37,3 +37,7 @@ record,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_overflow,
 12,vrc_top_1100,da46a71,gds,11.0,0.0,8.6,0,0,150324.2,126834,85,33634,"clean make signoff from a fresh clone (killed by the out-of-memory killer in the third sign-off run, then finished by hand in the same build); scripts/run_row.py; timing of final"
 12,vrc_part,da46a71,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,clean make signoff from a fresh clone; DEF equal to run 11's; scripts/run_row.py; timing of final
 12,vrc_top,da46a71,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,clean make signoff from a fresh clone; DEF equal to run 11's; scripts/run_row.py; timing of final
+12,vrc_part,f421fbd,gds,28.3,0.0,1.5,0,0,29645.6,18678,64,68104,"uninterrupted clean make signoff of the five configurations from a fresh clone, 9,982 s; DEF equal to the working build's; scripts/run_row.py; timing of final"
+12,vrc_top,f421fbd,gds,11.7,0.0,6.2,2,0,150324.2,126794,85,33748,"uninterrupted clean make signoff of the five configurations from a fresh clone, 9,982 s; DEF equal to the working build's; scripts/run_row.py; timing of final"
+12,vrc_part_1100,f421fbd,gds,33.3,0.0,5.4,0,0,29645.6,18667,63,68963,"uninterrupted clean make signoff of the five configurations from a fresh clone, 9,982 s; DEF equal to the working build's; scripts/run_row.py; timing of final"
+12,vrc_top_1100,f421fbd,gds,11.0,0.0,8.6,0,0,150324.2,126834,85,33634,"uninterrupted clean make signoff of the five configurations from a fresh clone, 9,982 s; DEF equal to the working build's; scripts/run_row.py; timing of final"

@@ -44,16 +44,17 @@ and 29 checks, figures in `runs/signoff.csv`), and with `--release` on `c852d88`
 views into `build/handoff/vrc_top_1100` (45 files, 1,099.5 MB), and its check passed 74 of 74
 items, slacks within 0.805 ps of sign-off.
 
-A `make signoff` from a fresh clone of `da46a71` with an empty build folder rebuilt all five
-levels and signed off `vrc_part` and `vrc_top`, and was then stopped by the kernel's
-out-of-memory killer during `vrc_top-eco1`'s run, while two release runs shared the machine.
-Its remaining steps (the runs of `vrc_top-eco1`, `vrc_part_1100` and `vrc_top_1100` with
-`--record`, and every project check) were run by hand in the same clone and build with the
-recipe's commands: all five configurations end in SIGNOFF PASS, every project check of the
-three releases passes, the release 1.0 and 1.1 DEFs are unchanged (`make release-defs`), and the
-grade's DEFs and recorded figures equal the working build's (run 12). A single uninterrupted
-`make signoff` of the five configurations is therefore still to be shown; the two parts took
-103 and 110 minutes. The grade's figures below come from these runs.
+One uninterrupted `make signoff THREADS=8 SIGNOFF_JOBS=14` from a fresh clone of `f421fbd` with an
+empty build folder, with no other run on the machine, rebuilt all five levels and signed off
+`vrc_part` (28 checks), `vrc_top` (29), `vrc_top-eco1` (30), `vrc_part_1100` (28) and
+`vrc_top_1100` (29) with SIGNOFF PASS, and every project check of the three releases passed
+("project checks: 0 failed"; the release 1.0 bench on the ECO RTL printed as its listed miss).
+Wall time: 9,982 s (2 h 46 min) from an empty folder. The release 1.0 and 1.1 DEFs are unchanged
+(`make release-defs`), all five DEFs equal the working build's, and the recorded figures left
+`runs/signoff.csv` unchanged (run 12). From `c852d88` to `f421fbd` only documents, run tables and a
+test changed. An earlier try from `da46a71` was stopped by the kernel's out-of-memory killer
+while two other sign-off runs shared the machine, and was finished by hand (run 12).
+The grade's figures below come from these runs.
 
 | Target | Specification | Release 1.0 (1.05 GHz) | Release 1.2 (1.10 GHz) | State |
 |---|---|---|---|---|
@@ -232,8 +233,11 @@ of the routed netlists with the RTL, flat timing with the clock tree and layout 
 the gate-level scan, memory test and unknown-value simulations, the unit benches, the tests
 of these scripts, the
 early sign-off of each placed level and the floorplan and scan target check. `make bench` runs
-the testbench alone, `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-each level with `--record`, and then every project check, whose failures it counts.
+the testbench alone, `make signoff` rebuilds the levels of the three releases to GDS and runs the
+whole sign-off of each of the five configurations with `--record`, and then every project check,
+whose failures it counts. With `THREADS=8 SIGNOFF_JOBS=14` on 15 cores and 47 GB it took 2 h 46 min
+from an empty build folder (run 12). Three sign-off runs side by side took all 47 GB and the
+kernel stopped one (run 12), so nothing else heavy should share the machine.
 
 Besides the tools listed in `tools/README.rst`, `make signoff` and `make handoff` need what
 `.ci/run` installs (GNU Make 4.3 or newer, `patch`, and `pytest` for Python 3.11 or newer),
