@@ -26,7 +26,7 @@ EQUIV_TOP_vrc_top_eco1 := vrc_top
 # Job settings by level. Scan outputs carry the chains, which the RTL lacks, so they are left
 # out on both sides, and scan_en is held low. The top makes its own test_mode in the TAP.
 EQUIV_UNCHECKED_PORTS := scan_out
-EQUIV_PHYSICAL_CELLS := FILLER* TAPCELL*
+EQUIV_PHYSICAL_CELLS := FILLER* TAPCELL* DECAP*
 EQUIV_BOXES_vrc_part :=
 EQUIV_BOXES_vrc_top := vrc_part
 EQUIV_CONSTANTS_vrc_part := scan_en: 0, test_mode: 0
@@ -164,3 +164,36 @@ $(foreach level,$(EQUIV_GRADE),$(eval $(call equiv_grade_build_rule,$(level))))
 
 .PHONY: grade-equiv
 grade-equiv: $(foreach level,$(EQUIV_GRADE),build/equiv/$(level)/final/result build/equiv/$(level)/synth/result)
+
+# Production base (release 1.3): the final netlists of both levels, spare cells included,
+# against the grade's own copy of the sources, with the grade's design files and settings.
+# The spare gates' outputs are open and the spare flops feed only the next scan input, which
+# scan_en held low never selects, so they reach no compare point. Point
+# EQUIV_SPARE_BUILD_LEVEL at another folder to check a copy.
+EQUIV_SPARE := vrc_part_1100_spare vrc_top_1100_spare
+EQUIV_GRADE_OF_vrc_part_1100_spare := vrc_part_1100
+EQUIV_GRADE_OF_vrc_top_1100_spare := vrc_top_1100
+EQUIV_SPARE_BUILD_vrc_part_1100_spare ?= build/vrc_part_1100_spare
+EQUIV_SPARE_BUILD_vrc_top_1100_spare ?= build/vrc_top_1100_spare
+
+define equiv_spare_settings
+EQUIV_TOP_$(1) := $(EQUIV_TOP_$(EQUIV_GRADE_OF_$(1)))
+EQUIV_BOXES_$(1) := $(EQUIV_BOXES_$(EQUIV_GRADE_OF_$(1)))
+EQUIV_CONSTANTS_$(1) := $(EQUIV_CONSTANTS_$(EQUIV_GRADE_OF_$(1)))
+EQUIV_CONTROL_RULE_$(1) := $(EQUIV_CONTROL_RULE_$(EQUIV_GRADE_OF_$(1)))
+EQUIV_CLOCKS_$(1) := $(EQUIV_CLOCKS_$(EQUIV_GRADE_OF_$(1)))
+endef
+$(foreach level,$(EQUIV_SPARE),$(eval $(call equiv_spare_settings,$(level))))
+
+# The reference is the grade's own
+define equiv_spare_reference_rule
+build/equiv/$(1)/ref.v: build/equiv/$(EQUIV_GRADE_OF_$(1))/ref.v
+	@mkdir -p $$(@D)
+	cp build/equiv/$(EQUIV_GRADE_OF_$(1))/ref.v build/equiv/$(EQUIV_GRADE_OF_$(1))/ref.v.boxes $$(@D)/
+endef
+$(foreach level,$(EQUIV_SPARE),$(eval $(call equiv_spare_reference_rule,$(level))))
+# The synthesis stages that guide the search are the grade's, whose netlist the level starts from
+$(foreach level,$(EQUIV_SPARE),$(eval $(call equiv_check_rule,$(level),final,$(EQUIV_SPARE_BUILD_$(level))/final.v,equivalent,,$(EQUIV_GRADE_BUILD_$(EQUIV_GRADE_OF_$(level))),$$(call equiv_points,$$(@D)))))
+
+.PHONY: spare-equiv
+spare-equiv: $(foreach level,$(EQUIV_SPARE),build/equiv/$(level)/final/result)
