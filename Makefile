@@ -220,6 +220,8 @@ include scripts/eco_checks.mk
 include scripts/prerequisites.mk
 include grade/grade.mk
 include grade/checks.mk
+include spare/spare.mk
+include spare/checks.mk
 
 # Continuous integration: every step runs, and the last line counts them. Coverage is
 # measured on the top's bench, which also runs every partition.

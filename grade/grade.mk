@@ -112,10 +112,10 @@ build/$(GRADE_TOP)/final.gds: build/$(GRADE_TOP)/final.def build/$(GRADE_PART)/f
 grade-layout: $(GRADE_LEVELS:%=build/%/final.gds) $(GRADE_LEVELS:%=build/%/final.v) $(GRADE_PART_VIEWS)
 grade: grade-layout
 
-# Releases 1.0 and 1.1 as they stand under build/, against their signed-off DEFs
+# Releases 1.0, 1.1 and 1.2 as they stand under build/, against their signed-off DEFs
 .PHONY: release-defs
 release-defs:
-	@echo "release 1.0 and 1.1 DEFs against grade/release_defs.sha256"
+	@echo "release 1.0, 1.1 and 1.2 DEFs against grade/release_defs.sha256"
 	@sha256sum --check --strict grade/release_defs.sha256
 
 # Floorplan and scan targets on the grade's first placement, with the utilization band

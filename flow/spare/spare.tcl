@@ -1,0 +1,573 @@
+# Spare cell groups and decap of the production base (release 1.3)
+#
+# The release 1.3 stage scripts source this file and then the release level's own stage
+# script. It wraps three of the router's commands:
+# - the first global_placement of a stage is followed by the spare groups of the grid, so
+#   that the chains, stitched next by location, take their flops; the next global_placement
+#   is preceded by the group beside the TAP, whose flops stay out of the chains;
+# - detailed_placement first takes fill and decap out and puts them back after;
+# - detailed_route first fills every free row space, decap first, so that decap is in place
+#   before any routing.
+# Names: group N is spare_gN_*, with the tie nets spare_gN_hi and spare_gN_lo.
+
+namespace eval spare {
+  # Two rows a group, west to east. Each entry: name, master, input pins tied high, tied low.
+  variable rows {
+    {
+      {ff0 SDFHx1_ASAP7_75t_R {} {D}}
+      {aoi22_0 AOI22x1_ASAP7_75t_R {} {A1 A2 B1 B2}}
+      {aoi22_1 AOI22x1_ASAP7_75t_R {} {A1 A2 B1 B2}}
+      {nand2_0 NAND2x1_ASAP7_75t_R {A B} {}}
+      {nand2_1 NAND2x1_ASAP7_75t_R {A B} {}}
+      {tiehi TIEHIx1_ASAP7_75t_R {} {}}
+    }
+    {
+      {ff1 SDFHx1_ASAP7_75t_R {} {D}}
+      {nor2_0 NOR2x1_ASAP7_75t_R {A B} {}}
+      {nor2_1 NOR2x1_ASAP7_75t_R {A B} {}}
+      {inv_0 INVx1_ASAP7_75t_R {A} {}}
+      {inv_1 INVx1_ASAP7_75t_R {A} {}}
+      {xor2_0 XOR2x1_ASAP7_75t_R {A B} {}}
+      {ao22_0 AO22x1_ASAP7_75t_R {} {A1 A2 B1 B2}}
+      {tielo TIELOx1_ASAP7_75t_R {} {}}
+    }
+  }
+  # The largest routed reach from a row site to the farthest cell of its nearest group
+  variable reach_um 25.0
+  # A grid place that stands in no row moves at most this far to the nearest free row space
+  variable snap_um 10.0
+  variable decap_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+  variable filler_masters {FILLER FILLERxp5}
+  variable groups {}
+  variable grid_done 0
+  variable tap_done 0
+  variable taken {}
+}
+
+proc spare::dbu {um} {
+  return [expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc spare::um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Rows as {y x0 x1 orient site_width}, sorted by y
+proc spare::row_list {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+# Spans that no new cell may take, by row: fixed cells, placement blockages, macros with
+# their halos and the spares placed so far. Kept in spare::blocked, a dict from a row's y to
+# a list of {x0 x1}.
+proc spare::block_box {x0 y0 x1 y1} {
+  variable blocked
+  foreach row [row_list] {
+    set y [lindex $row 0]
+    if {$y0 < $y + 270 && $y1 > $y} {
+      dict lappend blocked $y [list $x0 $x1]
+    }
+  }
+}
+
+proc spare::macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      } else {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc spare::init_blocked {} {
+  variable blocked
+  variable row_cache
+  set block [ord::get_db_block]
+  set row_cache [row_list]
+  set blocked [dict create]
+  set boxes [macro_boxes]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # Rows by y, to find the rows a box covers without a scan of every row
+  set row_ys [lsort -integer -unique [lsearch -all -inline -index 0 -subindices $row_cache *]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach y $row_ys {
+      if {$y >= $y1} {
+        break
+      }
+      if {$y + 270 > $y0} {
+        dict lappend blocked $y [list $x0 $x1]
+      }
+    }
+  }
+}
+
+proc spare::span_free {rows index x0 x1} {
+  variable blocked
+  lassign [lindex $rows $index] y rx0 rx1
+  if {$x0 < $rx0 || $x1 > $rx1} {
+    return 0
+  }
+  if {[dict exists $blocked $y]} {
+    foreach span [dict get $blocked $y] {
+      lassign $span bx0 bx1
+      if {$bx0 < $x1 && $bx1 > $x0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Widths of the group's two rows, in database units
+proc spare::row_widths {} {
+  variable rows
+  set widths {}
+  foreach row $rows {
+    set width 0
+    foreach cell $row {
+      incr width [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
+    }
+    lappend widths $width
+  }
+  return $widths
+}
+
+# The row segment at height y that covers x0 to x1, or -1
+proc spare::segment_at {y x0 x1} {
+  variable row_cache
+  set index 0
+  foreach row $row_cache {
+    lassign $row ry rx0 rx1
+    if {$ry == $y && $rx0 <= $x0 && $x1 <= $rx1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# The free place nearest (x, y) for a group: two abutting rows, with the west edge on a
+# site. Returns {x lower_row upper_row} or {} when none lies within limit_um.
+proc spare::find_place {x y limit_um} {
+  variable row_cache
+  set widths [row_widths]
+  set width [tcl::mathfunc::max {*}$widths]
+  set limit [dbu $limit_um]
+  set candidates {}
+  set index 0
+  foreach row $row_cache {
+    lassign $row y0 rx0 rx1 orient site
+    set dy [expr {abs(($y0 + 270) - $y)}]
+    if {$dy <= $limit} {
+      lappend candidates [list $dy $index]
+    }
+    incr index
+  }
+  set best {}
+  set best_cost [expr {$limit + 1}]
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate dy index
+    if {$dy >= $best_cost} {
+      break
+    }
+    lassign [lindex $row_cache $index] y0 rx0 rx1 orient site
+    set start [expr {$rx0 + (($x - $width / 2 - $rx0) / $site) * $site}]
+    for {set step 0} {$step * $site + $dy < $best_cost} {incr step} {
+      set found 0
+      foreach sign {1 -1} {
+        set x0 [expr {$start + $sign * $step * $site}]
+        set upper [segment_at [expr {$y0 + 270}] $x0 [expr {$x0 + [lindex $widths 1]}]]
+        if {$upper < 0} {
+          continue
+        }
+        if {[span_free $row_cache $index $x0 [expr {$x0 + [lindex $widths 0]}]] && \
+            [span_free $row_cache $upper $x0 [expr {$x0 + [lindex $widths 1]}]]} {
+          set best_cost [expr {$dy + $step * $site}]
+          set best [list $x0 $index $upper]
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# The net on which a spare flop beside the given register takes its clock: the register's
+# clock net followed up through clock gates, so that the spare hangs on an ungated branch
+proc spare::ungated_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^ICG} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return $net
+}
+
+# The register nearest a place, among the scan flops that are not spares
+proc spare::nearest_register {x y} {
+  variable registers
+  if {![info exists registers]} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend registers [list $inst {*}[$inst getLocation]]
+      }
+    }
+  }
+  set best NULL
+  set best_distance -1
+  foreach entry $registers {
+    lassign $entry inst ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Create group number index at a free place near (x, y). clock is the net of the flops'
+# clocks; chained 1 puts SE on scan_en and leaves SI for the stitching, chained 0 ties SI
+# and SE low. Returns the group's record or {} when no place lies within limit_um.
+# A record: index, target x and y, place x and y (um), clock net, chained, the four
+# extremes of its cell centres (min and max of x+y and of x-y, um), and its cells.
+proc spare::create_group {index x y limit_um clock chained} {
+  variable rows
+  variable row_cache
+  variable groups
+  variable blocked
+  set block [ord::get_db_block]
+  set place [find_place $x $y $limit_um]
+  if {$place eq ""} {
+    return {}
+  }
+  lassign $place x0 lower upper
+  set prefix spare_g$index
+  set hi_net [odb::dbNet_create $block ${prefix}_hi]
+  set lo_net [odb::dbNet_create $block ${prefix}_lo]
+  set enable [[$block findBTerm scan_en] getNet]
+  set cells {}
+  set sums {}
+  set differences {}
+  foreach row $rows row_index [list $lower $upper] {
+    lassign [lindex $row_cache $row_index] ry rx0 rx1 orient
+    set cx $x0
+    foreach cell $row {
+      lassign $cell name master_name high low
+      set master [[ord::get_db] findMaster $master_name]
+      set inst [odb::dbInst_create $block $master ${prefix}_$name]
+      $inst setOrient $orient
+      $inst setLocation $cx $ry
+      $inst setPlacementStatus FIRM
+      foreach pin $high {
+        [$inst findITerm $pin] connect $hi_net
+      }
+      foreach pin $low {
+        [$inst findITerm $pin] connect $lo_net
+      }
+      switch -glob $master_name {
+        TIEHI* { [$inst findITerm H] connect $hi_net }
+        TIELO* { [$inst findITerm L] connect $lo_net }
+        SDFH* {
+          [$inst findITerm CLK] connect $clock
+          # The output's own net, which the stitching extends to the next scan input
+          [$inst findITerm QN] connect [odb::dbNet_create $block ${prefix}_${name}_qn]
+          if {$chained} {
+            [$inst findITerm SE] connect $enable
+          } else {
+            [$inst findITerm SE] connect $lo_net
+            [$inst findITerm SI] connect $lo_net
+          }
+        }
+      }
+      set box [$inst getBBox]
+      dict lappend blocked $ry [list [$box xMin] [$box xMax]]
+      set mx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set my [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend sums [expr {$mx + $my}]
+      lappend differences [expr {$mx - $my}]
+      lappend cells $inst
+      incr cx [$master getWidth]
+    }
+  }
+  set record [list $index [um $x] [um $y] [um $x0] [um [lindex $row_cache $lower 0]] [$clock getName] $chained \
+    [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] $cells]
+  lappend groups $record
+  return $record
+}
+
+# Manhattan distance in um from a point to the farthest cell centre of a group
+proc spare::group_reach {record px py} {
+  lassign [lrange $record 7 10] sum_min sum_max difference_min difference_max
+  set s [expr {$px + $py}]
+  set d [expr {$px - $py}]
+  return [expr {max($s - $sum_min, $sum_max - $s, $d - $difference_min, $difference_max - $d)}]
+}
+
+# Sample points of the row space: every second row, every um, outside macros and halos
+proc spare::samples {} {
+  variable row_cache
+  set points {}
+  set boxes [macro_boxes]
+  for {set index 0} {$index < [llength $row_cache]} {incr index} {
+    lassign [lindex $row_cache $index] y x0 x1
+    if {($y / 270) % 2} {
+      continue
+    }
+    set cy [um [expr {$y + 135}]]
+    for {set x [expr {$x0 + 27}]} {$x < $x1} {incr x 1000} {
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x && $x < $bx1 && $by0 <= $y && $y < $by1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend points [list [um $x] $cy]
+      }
+    }
+  }
+  return $points
+}
+
+# Grid of groups over the rows, at most reach_um apart in x plus y, one at the mouth of each
+# SRAM pin channel, and more wherever a sample point still lies out of reach
+proc spare::insert_grid {} {
+  variable reach_um
+  variable snap_um
+  variable groups
+  set block [ord::get_db_block]
+  init_blocked
+  set rows [row_list]
+  set y_low [lindex $rows 0 0]
+  set y_high [expr {[lindex $rows end 0] + 270}]
+  set x_low [tcl::mathfunc::min {*}[lsearch -all -inline -index 1 -subindices $rows *]]
+  set x_high [tcl::mathfunc::max {*}[lsearch -all -inline -index 2 -subindices $rows *]]
+  set width [um [expr {$x_high - $x_low}]]
+  set height [um [expr {$y_high - $y_low}]]
+
+  # Pitches: each at most 25 um, and half of both together 22.5 um at most, so that with a
+  # group's own extent every point between four places is within reach
+  set rows_count [expr {int(ceil($height / 25.0))}]
+  set pitch_y [expr {$height / $rows_count}]
+  set columns [expr {int(ceil($width / min(25.0, 2 * (22.5 - $pitch_y / 2))))}]
+  set pitch_x [expr {$width / $columns}]
+  puts [format "spare: grid of %d x %d places, pitch %.2f x %.2f um" $columns $rows_count $pitch_x $pitch_y]
+
+  set index 0
+  set skipped 0
+  for {set row 0} {$row < $rows_count} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [dbu [expr {[um $x_low] + ($column + 0.5) * $pitch_x}]]
+      set y [dbu [expr {[um $y_low] + ($row + 0.5) * $pitch_y}]]
+      set register [nearest_register $x $y]
+      set record [create_group $index $x $y $snap_um [ungated_clock $register] 1]
+      if {$record eq ""} {
+        incr skipped
+        continue
+      }
+      incr index
+    }
+  }
+  puts "spare: $index grid groups placed, $skipped grid places under macros skipped"
+
+  # Mouths of the SRAM pin channels: the middle between two facing macros, in the first rows
+  # beyond the halo
+  set mouths 0
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "vrc_part" ? $inst : [continue]}}]
+  foreach a $macros {
+    set box_a [$a getBBox]
+    foreach b $macros {
+      set box_b [$b getBBox]
+      set gap [expr {[$box_b xMin] - [$box_a xMax]}]
+      if {$gap <= 0 || $gap > [dbu 12.0] || [$box_a yMin] != [$box_b yMin]} {
+        continue
+      }
+      # Facing pin edges only: the pins face the channel when one of the two is mirrored
+      if {[$a getOrient] eq [$b getOrient]} {
+        continue
+      }
+      set x [expr {([$box_a xMax] + [$box_b xMin]) / 2}]
+      set y [$box_a yMax]
+      if {[$box_a yMin] > $y_low} {
+        set y [$box_a yMin]
+      }
+      set register [nearest_register $x $y]
+      set record [create_group $index $x $y 8.0 [ungated_clock $register] 1]
+      if {$record ne ""} {
+        incr index
+        incr mouths
+      }
+    }
+  }
+  puts "spare: $mouths groups at SRAM pin channel mouths"
+
+  # Cover what is left
+  set points [samples]
+  set added 0
+  while {1} {
+    set worst_point {}
+    set worst 0.0
+    foreach point $points {
+      lassign $point px py
+      set best 1e9
+      foreach record $groups {
+        set best [expr {min($best, [group_reach $record $px $py])}]
+        if {$best <= $reach_um - 1.0} {
+          break
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_point $point
+      }
+    }
+    if {$worst <= $reach_um - 1.0 || $added >= 20} {
+      break
+    }
+    lassign $worst_point px py
+    set register [nearest_register [dbu $px] [dbu $py]]
+    set record [create_group $index [dbu $px] [dbu $py] 5.0 [ungated_clock $register] 1]
+    if {$record eq ""} {
+      puts [format "spare: no place for a group near (%.2f, %.2f)" $px $py]
+      break
+    }
+    incr index
+    incr added
+  }
+  puts [format "spare: %d groups added for reach; every sample point has a group within %.2f um" $added [expr {$reach_um - 1.0}]]
+  return $index
+}
+
+# The group beside the TAP: its flops on tck, out of the chains
+proc spare::insert_tap_group {index} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_tap.* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spare: no TAP cells to stand beside"
+  }
+  set clock [[$block findBTerm tck] getNet]
+  set record [create_group $index [expr {$sum_x / $count}] [expr {$sum_y / $count}] 10.0 $clock 0]
+  if {$record eq ""} {
+    error "spare: no place beside the TAP"
+  }
+  puts [format "spare: TAP group %d at (%.2f, %.2f) on tck" $index [lindex $record 3] [lindex $record 4]]
+}
+
+# Hold the gates and ties; the flops stay free for the clock tree builder
+proc spare::hold {} {
+  variable groups
+  foreach record $groups {
+    foreach inst [lindex $record 11] {
+      if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+    set prefix spare_g[lindex $record 0]
+    set_dont_touch [get_nets [list ${prefix}_hi ${prefix}_lo]]
+  }
+}
+
+proc spare::report {file_name} {
+  variable groups
+  set file [open $file_name w]
+  puts $file [format "%-6s %9s %9s %9s %9s %-10s %s" group target_x target_y x y clock chained]
+  foreach record $groups {
+    lassign $record index tx ty x y clock chained
+    puts $file [format "%-6d %9.3f %9.3f %9.3f %9.3f %-10s %d" $index $tx $ty $x $y $clock $chained]
+  }
+  close $file
+}
+
+# Fill every free row space: decap of the widest fitting width first, then plain filler, each
+# of its neighbours' threshold
+proc spare::fill {} {
+  variable decap_masters
+  variable filler_masters
+  set masters {}
+  foreach vt {R L SL} {
+    foreach name [concat $decap_masters $filler_masters] {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $masters
+  global_connect
+}
+
+
+# Decap and filler cells by master, with their area
+proc spare::report_fill {file_name} {
+  set counts [dict create]
+  set areas [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(DECAP|FILLER)} $name]} {
+      dict incr counts $name
+      set area [expr {double([$master getWidth]) * [$master getHeight] / 1.0e6}]
+      dict set areas $name [expr {[dict exists $areas $name] ? [dict get $areas $name] + $area : $area}]
+    }
+  }
+  set file [open $file_name w]
+  set decap_count 0
+  set decap_area 0.0
+  foreach name [lsort [dict keys $counts]] {
+    puts $file [format "%-24s %8d %10.3f" $name [dict get $counts $name] [dict get $areas $name]]
+    if {[string match DECAP* $name]} {
+      incr decap_count [dict get $counts $name]
+      set decap_area [expr {$decap_area + [dict get $areas $name]}]
+    }
+  }
+  puts $file [format "decap %d cells, %.1f um2" $decap_count $decap_area]
+  close $file
+  puts [format "route: decap %d cells, %.1f um2" $decap_count $decap_area]
+}
