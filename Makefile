@@ -184,22 +184,37 @@ signoff/vrc_top.bumps.toml: build/vrc_top/pdn.def flow/vrc_top/bumps.py
 	$(PYTHON) flow/vrc_top/bumps.py build/vrc_top/pdn.def -o $@
 
 # Whole runs renew runs/signoff.csv, which you commit after a change that moves the figures.
-# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS. Every
-# project check runs, and the last line counts those that failed. The ECO 1 top is signed off
-# after both release levels, and the 1.10 GHz grade's levels last.
+# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the flow's pinned THREADS. Each
+# release has its own target, which builds its levels, signs them off and runs its project
+# checks; every check runs whatever the others give, and the last line counts those that
+# failed. Release 1.1 (the ECO 1 top) reads release 1.0's partition run, and releases 1.2 and
+# 1.3 build on the grade's synthesis. make signoff runs all four in order and all seven
+# configurations, one sign-off run at a time.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
 PROJECT_CHECKS ?= own-checks gate-sims unit-sims equiv flow-audit
 ECO_PROJECT_CHECKS ?= eco-checks eco-gate-sims eco-equiv eco-partition eco-model
 GRADE_SIGNOFF_CHECKS ?= release-defs grade-checks grade-gate-sims grade-equiv grade-flow-audit grade-lef grade-footprint grade-bumps grade-targets
-signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists eco-sources \
-    build/vrc_top_eco1/final.gds build/vrc_top_eco1/final.v grade-layout
-	$(SIGNOFF) run signoff/vrc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part
-	$(SIGNOFF) run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top
-	$(SIGNOFF) run signoff/vrc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top_eco1
-	$(SIGNOFF) run signoff/vrc_part_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_part_1100
-	$(SIGNOFF) run signoff/vrc_top_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vrc_top_1100
-	@failed=0; for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(GRADE_SIGNOFF_CHECKS); do \
+SPARE_SIGNOFF_CHECKS ?= $(SPARE_PROJECT_CHECKS)
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+define project_checks
+@failed=0; for check in $(1); do \
+  echo "== $$check"; \
+  if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; \
+  else echo "== $$check: FAIL"; failed=$$((failed + 1)); fi; \
+done; \
+echo "$(2) project checks: $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff-1.0: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml netlists
+	$(call signoff_run,vrc_part)
+	$(call signoff_run,vrc_top)
+	$(call project_checks,$(PROJECT_CHECKS),release 1.0)
+
+signoff-1.1: eco-sources build/vrc_top_eco1/final.gds build/vrc_top_eco1/final.v
+	$(call signoff_run,vrc_top_eco1)
+	@failed=0; for check in $(ECO_PROJECT_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; \
 	  else echo "== $$check: FAIL"; failed=$$((failed + 1)); fi; \
@@ -207,7 +222,26 @@ signoff: $(LEVELS:%=build/%/final.gds) $(PART_VIEWS) signoff/vrc_top.bumps.toml 
 	echo "== eco-legacy-bench, not counted: the release bench on the ECO, whose apb run fails at 0x034 on purpose"; \
 	if $(MAKE) --no-print-directory eco-legacy-bench; then echo "== eco-legacy-bench: pass"; \
 	else echo "== eco-legacy-bench: FAIL, $$(cat $(LEGACY_BENCH)/summary.txt 2>/dev/null || echo 'no summary')"; fi; \
-	echo "project checks: $$failed failed"; [ $$failed -eq 0 ]
+	echo "release 1.1 project checks: $$failed failed"; [ $$failed -eq 0 ]
+
+signoff-1.2: grade-layout
+	$(call signoff_run,vrc_part_1100)
+	$(call signoff_run,vrc_top_1100)
+	$(call project_checks,$(GRADE_SIGNOFF_CHECKS),release 1.2)
+
+signoff-1.3: spare-layout
+	$(call signoff_run,vrc_part_1100_spare)
+	$(call signoff_run,vrc_top_1100_spare)
+	$(call project_checks,$(SPARE_SIGNOFF_CHECKS),release 1.3)
+
+# Every release in order; a release whose sign-off or checks fail does not stop the next
+signoff:
+	@failed=0; for release in 1.0 1.1 1.2 1.3; do \
+	  echo "== release $$release"; \
+	  if $(MAKE) --no-print-directory signoff-$$release; then echo "== release $$release: pass"; \
+	  else echo "== release $$release: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "releases: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks of the routed levels
 include scripts/checks.mk
@@ -243,6 +277,9 @@ ci:
 	step "1.10 GHz grade sources, lock, design and bench of both levels" sh -c '$(MAKE) --no-print-directory grade-sources && \
 	  $(SIGNOFF) run signoff/vrc_part_1100.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_part_1100 && \
 	  $(SIGNOFF) run signoff/vrc_top_1100.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_top_1100'; \
+	step "release 1.3 lock, design and bench of both levels" sh -c '$(MAKE) --no-print-directory grade-sources && \
+	  $(SIGNOFF) run signoff/vrc_part_1100_spare.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_part_1100_spare && \
+	  $(SIGNOFF) run signoff/vrc_top_1100_spare.toml --only $(CI_CHECKS_GRADE) -j $(THREADS) --out build/signoff/ci_vrc_top_1100_spare'; \
 	step "flow" $(MAKE) --no-print-directory flow netlists; \
 	step "flow audit" $(MAKE) --no-print-directory flow-audit; \
 	step "equivalence" $(MAKE) --no-print-directory equiv; \

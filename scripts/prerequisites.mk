@@ -5,7 +5,8 @@
 
 # Goals that are checked while the makefiles are read. Add to the list before this file is
 # included, because the check runs where it stands.
-PREREQUISITE_GOALS += signoff handoff handoff-eco1 handoff-grade grade grade-layout grade-project-checks
+PREREQUISITE_GOALS += signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 handoff handoff-eco1 handoff-grade \
+  handoff-spare grade grade-layout grade-project-checks spare spare-layout spare-project-checks
 
 PREREQUISITES_CHECK = env MAKE_COMMAND='$(firstword $(MAKE))' PYTHON='$(PYTHON)' LAYOUT_PYTHON='$(LAYOUT_PYTHON)' \
   SYNTH='$(firstword $(SYNTH))' PNR='$(firstword $(PNR))' SIM='$(firstword $(SIM))' EQ='$(firstword $(EQ))' \

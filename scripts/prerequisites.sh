@@ -80,6 +80,7 @@ python=${PYTHON:-python3}
 if version=$("$python" -c 'import sys; print("%d.%d.%d" % sys.version_info[:3]); sys.exit(sys.version_info < (3, 11))' 2>/dev/null); then
   present "$python (PYTHON)" "Python $version"
   module_item "$python" PYTHON pytest "install it with $python -m pip install pytest"
+  module_item "$python" PYTHON numpy "the spare check measures reach with it; install it with $python -m pip install numpy"
 elif [ -n "$version" ]; then
   absent "$python (PYTHON)" "Python $version, and the scripts need 3.11 or newer (tomllib)"
 else

@@ -194,9 +194,14 @@ def spare_connections(report, level, groups):
         if gates:
             problems.append(f"{component}/CLK: gated by {gates[0]}")
         clock = root[1] if root and root[0] == "PIN" else (f"{root[0]}/{root[1]}" if root else "none")
-        if root and root[0] != "PIN":
-            # Through a clock multiplexer: name the clock by the mux's own root
-            clock = f"{root[0]}"
+        if root and root[0] != "PIN" and re.search(r"_mux\.u_ao22$", root[0]):
+            # A clock multiplexer of the RTL's wrapper: name the clocks of its two inputs
+            inputs = []
+            for pin in ("A1", "B1"):
+                source, more_gates = level.trace_up(design.net_of.get((root[0], pin)))
+                gates += more_gates
+                inputs.append(source[1] if source and source[0] == "PIN" else str(source))
+            clock = "/".join(inputs) + f" ({root[0].rsplit('.', 1)[0]})"
         clocks[component] = clock
         si = design.net_of.get((component, "SI"))
         se = design.net_of.get((component, "SE"))
@@ -227,6 +232,9 @@ def spare_connections(report, level, groups):
             problems.append(f"{component}/QN: drives {bad[0][0]}/{bad[0][1]}, not only the next scan input")
     allowed = CLOCKS[level.kind] | {TAP_CLOCK}
     muxed = sorted({clock for clock in clocks.values() if clock not in allowed})
+    for component, clock in clocks.items():
+        if clock not in allowed and not any(clock.startswith(f"{name}/") for name in CLOCKS[level.kind]):
+            problems.append(f"{component}/CLK: on {clock}, not on {' or '.join(sorted(allowed))}")
     report.item(f"{level.name}/connections", not problems,
                 f"{sum(len(members) for members in groups.values())} spare cells: gate inputs on their group's ties, gate outputs open,"
                 f" {chained} chained flops with D tied low, SE from {SCAN_ENABLE}, SI from the chain and QN into the next scan input only,"

@@ -79,3 +79,14 @@ build/$(SPARE_TOP)/final.gds: build/$(SPARE_TOP)/final.def build/$(SPARE_PART)/f
 
 spare-layout: $(SPARE_LEVELS:%=build/%/final.gds) $(SPARE_LEVELS:%=build/%/final.v) $(SPARE_PART_VIEWS)
 spare: spare-layout
+
+# Pictures of the routed levels for the run record: cells, decap (highlighted) and the spare
+# groups (highlighted), with plain filler left out
+runs/$(SPARE_PART)_final.png: build/$(SPARE_PART)/final.def flow/picture_spare.tcl
+	$(call logged,$(SPARE_PART): picture,env QT_QPA_PLATFORM=offscreen LEVEL=vrc_part OUT=build/$(SPARE_PART) STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture_spare.tcl,build/$(SPARE_PART)/picture.log)
+
+runs/$(SPARE_TOP)_final.png: build/$(SPARE_TOP)/final.def flow/picture_spare.tcl $(SPARE_PART_VIEWS)
+	$(call logged,$(SPARE_TOP): picture,env QT_QPA_PLATFORM=offscreen LEVEL=vrc_top OUT=build/$(SPARE_TOP) PART_OUT=build/$(SPARE_PART) STAGE=final IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture_spare.tcl,build/$(SPARE_TOP)/picture.log)
+
+.PHONY: spare-pictures
+spare-pictures: runs/$(SPARE_PART)_final.png runs/$(SPARE_TOP)_final.png

@@ -76,13 +76,13 @@ def test_present_here():
     code, output, _ = run(["make", "-s", "prerequisites"])
     verdicts = [line for line in output.splitlines() if line.startswith(("  ok ", "  MISSING "))]
     missing = [line for line in verdicts if line.startswith("  MISSING ")]
-    assert len(verdicts) == 18
+    assert len(verdicts) == 19
     if missing:
         assert code != 0
-        assert f": {len(missing)} of 18 missing" in summary(output)
+        assert f": {len(missing)} of 19 missing" in summary(output)
     else:
         assert code == 0
-        assert summary(output) == "prerequisites: all 18 present"
+        assert summary(output) == "prerequisites: all 19 present"
 
 
 def test_python_without_pytest(bare_python):
@@ -147,7 +147,8 @@ def test_signoff_stops_before_any_rule():
     assert "Must remake target" not in output
 
 
-@pytest.mark.parametrize("goal", ["signoff", "handoff", "handoff-eco1", "handoff-grade", "grade", "grade-layout", "grade-project-checks"])
+@pytest.mark.parametrize("goal", ["signoff", "signoff-1.3", "handoff", "handoff-eco1", "handoff-grade", "handoff-spare", "grade",
+                                  "grade-layout", "grade-project-checks", "spare-layout", "spare-project-checks"])
 def test_goal_in_copy_builds_nothing(checkout_copy, goal):
     before = files_under(checkout_copy)
     code, output, seconds = run(["make", "-j", "8", goal, f"SIGNOFF={MISSING_SIGNOFF}"], cwd=checkout_copy)

@@ -1,12 +1,10 @@
-# Release 1.3 global placement: the level's own stage with the spare groups
-#
-# The first global placement is followed by the spare groups of the grid, so that the
-# stitching, which comes next and orders the flops by place, takes their flops into the
-# chains. In the top, the group beside the TAP goes in before the next placement, after the
-# stitching, so that its flops on tck stay out of the chains.
+# Release 1.3 global placement with spare groups
 
 source [file join [file dirname [file normalize [info script]]] spare.tcl]
 
+# Add the grid's groups after the first placement, so that the stitching, which orders the
+# flops by place, takes their flops into the chains. Add the TAP's group after the stitching,
+# so that its flops on tck stay out of them.
 rename global_placement spare::global_placement_base
 proc global_placement {args} {
   global out level
@@ -17,7 +15,14 @@ proc global_placement {args} {
     spare::hold
     spare::report $out/reports/spare_groups.txt
   }
+  set incremental [expr {$spare::grid_done}]
   spare::global_placement_base {*}$args
+  if {$incremental} {
+    # The groups stood firm while the other cells were placed around them. From here on they
+    # are placed like any cell, so that legalization can move one off a cell that later stages
+    # fix in place, such as a buffer of the clock H.
+    spare::release
+  }
   if {!$spare::grid_done} {
     set spare::grid_done 1
     set spare::next_index [spare::insert_grid]

@@ -1,14 +1,4 @@
-# Spare cell groups and decap of the production base (release 1.3)
-#
-# The release 1.3 stage scripts source this file and then the release level's own stage
-# script. It wraps three of the router's commands:
-# - the first global_placement of a stage is followed by the spare groups of the grid, so
-#   that the chains, stitched next by location, take their flops; the next global_placement
-#   is preceded by the group beside the TAP, whose flops stay out of the chains;
-# - detailed_placement first takes fill and decap out and puts them back after;
-# - detailed_route first fills every free row space, decap first, so that decap is in place
-#   before any routing.
-# Names: group N is spare_gN_*, with the tie nets spare_gN_hi and spare_gN_lo.
+# Spare cell groups and decap
 
 namespace eval spare {
   # Two rows a group, west to east. Each entry: name, master, input pins tied high, tied low.
@@ -39,6 +29,7 @@ namespace eval spare {
   variable decap_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
   variable filler_masters {FILLER FILLERxp5}
   variable groups {}
+  variable flops_held 0
   variable grid_done 0
   variable tap_done 0
   variable taken {}
@@ -410,9 +401,10 @@ proc spare::insert_grid {} {
   }
   puts "spare: $index grid groups placed, $skipped grid places under macros skipped"
 
-  # Mouths of the SRAM pin channels: the middle between two facing macros, in the first rows
-  # beyond the halo
+  # Mouths of the SRAM pin channels, where the SRAM inputs' hold buffers sit: the middle between
+  # two facing macros, in the first rows beyond the halo
   set mouths 0
+  set mouths_served 0
   set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "vrc_part" ? $inst : [continue]}}]
   foreach a $macros {
     set box_a [$a getBBox]
@@ -431,6 +423,21 @@ proc spare::insert_grid {} {
       if {[$box_a yMin] > $y_low} {
         set y [$box_a yMin]
       }
+      # A grid group within 8 um of the mouth serves it already
+      set served 0
+      foreach record $groups {
+        lassign [lrange $record 7 10] sum_min sum_max difference_min difference_max
+        set centre_x [expr {($sum_min + $sum_max + $difference_min + $difference_max) / 4.0}]
+        set centre_y [expr {($sum_min + $sum_max - $difference_min - $difference_max) / 4.0}]
+        if {abs([dbu $centre_x] - $x) + abs([dbu $centre_y] - $y) <= [dbu 8.0]} {
+          set served 1
+          break
+        }
+      }
+      if {$served} {
+        incr mouths_served
+        continue
+      }
       set register [nearest_register $x $y]
       set record [create_group $index $x $y 8.0 [ungated_clock $register] 1]
       if {$record ne ""} {
@@ -439,7 +446,7 @@ proc spare::insert_grid {} {
       }
     }
   }
-  puts "spare: $mouths groups at SRAM pin channel mouths"
+  puts "spare: $mouths groups at SRAM pin channel mouths, $mouths_served mouths served by a grid group within 8 um"
 
   # Cover what is left
   set points [samples]
@@ -478,29 +485,31 @@ proc spare::insert_grid {} {
   return $index
 }
 
-# The group beside the TAP: its flops on tck, out of the chains
+# The group beside the TAP: its flops on tck, out of the chains. It stands at the median
+# place of the TAP's cells.
 proc spare::insert_tap_group {index} {
   set block [ord::get_db_block]
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set xs {}
+  set ys {}
   foreach inst [$block getInsts] {
     if {[string match u_tap.* [$inst getName]]} {
       lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {$count == 0} {
+  if {[llength $xs] == 0} {
     error "spare: no TAP cells to stand beside"
   }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
   set clock [[$block findBTerm tck] getNet]
-  set record [create_group $index [expr {$sum_x / $count}] [expr {$sum_y / $count}] 10.0 $clock 0]
+  set record [create_group $index $x $y 20.0 $clock 0]
   if {$record eq ""} {
-    error "spare: no place beside the TAP"
+    error [format "spare: no place within 20 um of the TAP's cells at (%.2f, %.2f)" [um $x] [um $y]]
   }
-  puts [format "spare: TAP group %d at (%.2f, %.2f) on tck" $index [lindex $record 3] [lindex $record 4]]
+  puts [format "spare: TAP group %d at (%.2f, %.2f) on tck, for the TAP's %d cells at (%.2f, %.2f)" \
+    $index [lindex $record 3] [lindex $record 4] [llength $xs] [um $x] [um $y]]
 }
 
 # Hold the gates and ties; the flops stay free for the clock tree builder
@@ -514,6 +523,16 @@ proc spare::hold {} {
     }
     set prefix spare_g[lindex $record 0]
     set_dont_touch [get_nets [list ${prefix}_hi ${prefix}_lo]]
+  }
+}
+
+# Let legalization move the groups from here on, as any placed cell
+proc spare::release {} {
+  variable groups
+  foreach record $groups {
+    foreach inst [lindex $record 11] {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
@@ -570,4 +589,169 @@ proc spare::report_fill {file_name} {
   puts $file [format "decap %d cells, %.1f um2" $decap_count $decap_area]
   close $file
   puts [format "route: decap %d cells, %.1f um2" $decap_count $decap_area]
+}
+
+# Hold the spare flops too once the clock tree is built, so that no repair resizes them
+proc spare::hold_flops {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_g[0-9]+_ff[0-9]+$} [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr count
+    }
+  }
+  puts "spare: $count spare flops held"
+}
+
+# Nets on failing setup paths whose wires run far longer than the box of their pins
+proc spare::detoured_nets {} {
+  global modes
+  set block [ord::get_db_block]
+  set detoured [dict create]
+  foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -scenes ${mode}_SS -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net eq ""} {
+          continue
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getWire] eq "NULL" || [dict exists $detoured [$db_net getName]]} {
+          continue
+        }
+        set box [pin_box $db_net {}]
+        if {$box eq ""} {
+          continue
+        }
+        lassign $box x0 y0 x1 y1
+        set span [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+        set length [expr {[[$db_net getWire] getLength] / 1000.0}]
+        if {$length > 1.5 * $span + 10.0} {
+          dict set detoured [$db_net getName] [list $span $length]
+        }
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
+  return $detoured
+}
+
+# Box of the pins on a net, leaving out one instance's own, or {} with fewer than two
+proc spare::pin_box {net skip} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $skip} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Buffers on failing setup paths that stand more than 10 um off the box of their driver and
+# loads, as legalization in a full row can leave them, with the box's centre
+proc spare::displaced_buffers {} {
+  global modes
+  set block [ord::get_db_block]
+  set moves [dict create]
+  foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -scenes ${mode}_SS -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]] || [dict exists $moves [$inst getName]]} {
+          continue
+        }
+        set in [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$in eq "NULL" || $out_net eq "NULL"} {
+          continue
+        }
+        set boxes [lmap net [list $in $out_net] {pin_box $net $inst}]
+        if {[lsearch $boxes {}] >= 0} {
+          continue
+        }
+        set x0 [tcl::mathfunc::min [lindex $boxes 0 0] [lindex $boxes 1 0]]
+        set y0 [tcl::mathfunc::min [lindex $boxes 0 1] [lindex $boxes 1 1]]
+        set x1 [tcl::mathfunc::max [lindex $boxes 0 2] [lindex $boxes 1 2]]
+        set y1 [tcl::mathfunc::max [lindex $boxes 0 3] [lindex $boxes 1 3]]
+        lassign [$inst getLocation] x y
+        set off [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$off > 10000} {
+          dict set moves [$inst getName] [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $off]
+        }
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
+  return $moves
+}
+
+# Extract the routed wires and time them
+proc spare::time_wires {name} {
+  global out platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  read_spef $out/$name.spef
+  report_modes $name 1
+}
+
+# Rounds of ECO on the routed database while setup fails: move displaced buffers and route
+# their nets again, else route detoured nets again, else repair setup by sizing and buffering
+proc spare::eco {report} {
+  global top_layer
+  set block [ord::get_db_block]
+  time_wires eco_start
+  for {set round 1} {$round <= 4} {incr round} {
+    set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $worst] == 0 || [get_property [lindex $worst 0] slack] >= 0} {
+      puts "eco: setup met after [expr {$round - 1}] rounds"
+      return [expr {$round - 1}]
+    }
+    set detoured [detoured_nets]
+    set moves [displaced_buffers]
+    puts "eco round $round: [dict size $detoured] detoured nets, [dict size $moves] displaced buffers"
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    if {[dict size $moves] > 0} {
+      dict for {name place} $moves {
+        lassign $place x y off
+        puts [format "eco: move %s from %.1f um off its nets to (%.2f, %.2f)" $name [expr {$off / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        [$block findInst $name] setLocation $x $y
+      }
+    } elseif {[dict size $detoured] > 0} {
+      dict for {name figures} $detoured {
+        puts [format "eco: route %s again, %.1f um for pins %.1f um apart" $name [lindex $figures 1] [lindex $figures 0]]
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+      }
+    } else {
+      repair_timing -setup -setup_margin 5
+      repair_timing -hold -hold_margin 3
+    }
+    detailed_placement
+    global_connect
+    puts "eco: released the wires of [release_changed_nets $snapshot] nets"
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+    time_wires eco_round$round
+  }
+  puts "eco: setup still fails after 4 rounds"
+  return 4
 }
