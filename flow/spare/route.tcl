@@ -22,8 +22,13 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] $
 
 # Close what setup the route left open by ECO rounds on the routed database, keeping the
 # database before them
-set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
-if {[llength $worst] && [get_property [lindex $worst 0] slack] < 0} {
+spare::restore_port_cases
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/${stage}_judged.spef
+read_spef $out/${stage}_judged.spef
+set worst [spare::worst_setup]
+puts "route: worst setup at SS [expr {$worst eq {} ? {none} : [format %.1f [expr {$worst * 1.0}]]}] over every mode, as the constraints hold the ports"
+if {$worst ne "" && $worst < 0} {
   save_stage route_before_eco
   spare::eco $report
   report_router_violations $stage $report

@@ -229,8 +229,9 @@ proc spare::ungated_clock {inst} {
   return $net
 }
 
-# The register nearest a place, among the scan flops that are not spares
-proc spare::nearest_register {x y} {
+# The clock of the registers around a place: the ungated clock that most of the eight nearest
+# scan flops, spares aside, take
+proc spare::local_clock {x y} {
   variable registers
   if {![info exists registers]} {
     set registers {}
@@ -240,14 +241,22 @@ proc spare::nearest_register {x y} {
       }
     }
   }
-  set best NULL
-  set best_distance -1
+  set distances {}
   foreach entry $registers {
     lassign $entry inst ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    lappend distances [list [expr {abs($ix - $x) + abs($iy - $y)}] $inst]
+  }
+  set votes [dict create]
+  foreach entry [lrange [lsort -integer -index 0 $distances] 0 7] {
+    set net [ungated_clock [lindex $entry 1]]
+    dict incr votes $net
+  }
+  set best NULL
+  set most 0
+  dict for {net count} $votes {
+    if {$count > $most} {
+      set best $net
+      set most $count
     }
   }
   return $best
@@ -390,8 +399,7 @@ proc spare::insert_grid {} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [dbu [expr {[um $x_low] + ($column + 0.5) * $pitch_x}]]
       set y [dbu [expr {[um $y_low] + ($row + 0.5) * $pitch_y}]]
-      set register [nearest_register $x $y]
-      set record [create_group $index $x $y $snap_um [ungated_clock $register] 1]
+      set record [create_group $index $x $y $snap_um [local_clock $x $y] 1]
       if {$record eq ""} {
         incr skipped
         continue
@@ -438,8 +446,7 @@ proc spare::insert_grid {} {
         incr mouths_served
         continue
       }
-      set register [nearest_register $x $y]
-      set record [create_group $index $x $y 8.0 [ungated_clock $register] 1]
+      set record [create_group $index $x $y 8.0 [local_clock $x $y] 1]
       if {$record ne ""} {
         incr index
         incr mouths
@@ -472,8 +479,7 @@ proc spare::insert_grid {} {
       break
     }
     lassign $worst_point px py
-    set register [nearest_register [dbu $px] [dbu $py]]
-    set record [create_group $index [dbu $px] [dbu $py] 5.0 [ungated_clock $register] 1]
+    set record [create_group $index [dbu $px] [dbu $py] 5.0 [local_clock [dbu $px] [dbu $py]] 1]
     if {$record eq ""} {
       puts [format "spare: no place for a group near (%.2f, %.2f)" $px $py]
       break
@@ -485,31 +491,44 @@ proc spare::insert_grid {} {
   return $index
 }
 
-# The group beside the TAP: its flops on tck, out of the chains. It stands at the median
-# place of the TAP's cells.
+# The group beside the TAP: its flops on tck, out of the chains. It stands at the TAP cell
+# that has the most other TAP cells within 25 um, since the TAP's cells spread over the spine.
 proc spare::insert_tap_group {index} {
+  variable reach_um
   set block [ord::get_db_block]
-  set xs {}
-  set ys {}
+  set places {}
   foreach inst [$block getInsts] {
     if {[string match u_tap.* [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend places [$inst getLocation]
     }
   }
-  if {[llength $xs] == 0} {
+  if {[llength $places] == 0} {
     error "spare: no TAP cells to stand beside"
   }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set reach [dbu $reach_um]
+  set best {}
+  set most -1
+  foreach place $places {
+    lassign $place x y
+    set count 0
+    foreach other $places {
+      if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $most} {
+      set most $count
+      set best $place
+    }
+  }
+  lassign $best x y
   set clock [[$block findBTerm tck] getNet]
   set record [create_group $index $x $y 20.0 $clock 0]
   if {$record eq ""} {
     error [format "spare: no place within 20 um of the TAP's cells at (%.2f, %.2f)" [um $x] [um $y]]
   }
-  puts [format "spare: TAP group %d at (%.2f, %.2f) on tck, for the TAP's %d cells at (%.2f, %.2f)" \
-    $index [lindex $record 3] [lindex $record 4] [llength $xs] [um $x] [um $y]]
+  puts [format "spare: TAP group %d at (%.2f, %.2f) on tck, beside %d of the TAP's %d cells within %.0f um of (%.2f, %.2f)" \
+    $index [lindex $record 3] [lindex $record 4] $most [llength $places] $reach_um [um $x] [um $y]]
 }
 
 # Hold the gates and ties; the flops stay free for the clock tree builder
@@ -720,8 +739,8 @@ proc spare::eco {report} {
   set block [ord::get_db_block]
   time_wires eco_start
   for {set round 1} {$round <= 4} {incr round} {
-    set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
-    if {[llength $worst] == 0 || [get_property [lindex $worst 0] slack] >= 0} {
+    set worst [worst_setup]
+    if {$worst eq "" || $worst >= 0} {
       puts "eco: setup met after [expr {$round - 1}] rounds"
       return [expr {$round - 1}]
     }
@@ -752,6 +771,42 @@ proc spare::eco {report} {
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
     time_wires eco_round$round
   }
-  puts "eco: setup still fails after 4 rounds"
-  return 4
+  set worst [worst_setup]
+  if {$worst ne "" && $worst >= 0} {
+    puts "eco: setup met after 4 rounds"
+    return 4
+  }
+  error "eco: setup still fails after 4 rounds"
+}
+
+# Put back on the ports the case analysis of each mode's constraints, which a stage's repair
+# may have taken off, so that slack is read as the modes define it
+proc spare::restore_port_cases {} {
+  global modes
+  foreach mode $modes file $::env(SDC_FILES) {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set_mode $mode
+    foreach {line value ports} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+([^\]]+)\]} $text] {
+      set_case_analysis $value [get_ports [string trim $ports "{} "]]
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Worst setup slack at SS over every mode
+proc spare::worst_setup {} {
+  global modes
+  set worst {}
+  foreach mode $modes {
+    set paths [find_timing_paths -path_delay max -scenes ${mode}_SS -group_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
