@@ -46,6 +46,7 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-eco1
 	@$(MAKE) --no-print-directory handoff-grade
+	@$(MAKE) --no-print-directory handoff-spare
 
 # Layouts, netlists, wires and the partition's views, once the sign-off runs are seen to match
 handoff-files:

@@ -142,6 +142,29 @@ class Level:
         return found
 
 
+def spare_net_layers(design_path):
+    """{net: {layers of its wire segments}} for the nets that touch a spare cell, from the
+    routed DEF; a via alone adds no layer."""
+    text = Path(design_path).read_text()
+    match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS\b", text, re.M | re.S)
+    layers = {}
+    for statement in match[1].split(";") if match else []:
+        if "spare_g" not in statement:
+            continue
+        fields = statement.split()
+        if len(fields) < 2 or fields[0] != "-":
+            continue
+        head, _, routing = statement.partition("+")
+        if not re.search(r"\(\s*spare_g\d+_\w+\s", head):
+            continue
+        found = set()
+        for layer, points in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", routing):
+            if len(re.findall(r"\(", points)) >= 2:
+                found.add(layer)
+        layers[fields[1]] = found
+    return layers
+
+
 def read_port_directions(design_path):
     directions = {}
     text = Path(design_path).read_text()
@@ -199,7 +222,8 @@ def spare_connections(report, level, groups):
             inputs = []
             for pin in ("A1", "B1"):
                 source, more_gates = level.trace_up(design.net_of.get((root[0], pin)))
-                gates += more_gates
+                if more_gates:
+                    problems.append(f"{component}/CLK: gated by {more_gates[0]} ahead of {root[0]}")
                 inputs.append(source[1] if source and source[0] == "PIN" else str(source))
             clock = "/".join(inputs) + f" ({root[0].rsplit('.', 1)[0]})"
         clocks[component] = clock
@@ -230,6 +254,34 @@ def spare_connections(report, level, groups):
             problems.append(f"{component}/QN: drives no scan input")
         if bad:
             problems.append(f"{component}/QN: drives {bad[0][0]}/{bad[0][1]}, not only the next scan input")
+    # A chained spare flop's clock must be that of most of its eight nearest registers
+    registers = [(name, entry["at"]) for name, entry in design.components.items()
+                 if entry["macro"].startswith("SDFH") and not SPARE.match(name) and entry["at"]]
+    if registers:
+        places = numpy.array([at for _, at in registers])
+        root_cache = {}
+
+        def register_clock(name):
+            net = design.net_of.get((name, "CLK"))
+            if net not in root_cache:
+                root, _ = level.trace_up(net, through_gates=True)
+                root_cache[net] = root
+            return root_cache[net]
+        mismatched = 0
+        for index, role, component in flops:
+            if clocks.get(component) == TAP_CLOCK:
+                continue
+            x, y = design.components[component]["at"]
+            nearest = numpy.argsort(numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y))[:8]
+            votes = {}
+            for position in nearest:
+                root = register_clock(registers[position][0])
+                votes[root] = votes.get(root, 0) + 1
+            majority = max(votes, key=votes.get)
+            own, _ = level.trace_up(design.net_of.get((component, "CLK")), through_gates=True)
+            if own != majority:
+                mismatched += 1
+                problems.append(f"{component}/CLK: from {own}, where {votes[majority]} of its 8 nearest registers take {majority}")
     allowed = CLOCKS[level.kind] | {TAP_CLOCK}
     muxed = sorted({clock for clock in clocks.values() if clock not in allowed})
     for component, clock in clocks.items():
@@ -238,7 +290,7 @@ def spare_connections(report, level, groups):
     report.item(f"{level.name}/connections", not problems,
                 f"{sum(len(members) for members in groups.values())} spare cells: gate inputs on their group's ties, gate outputs open,"
                 f" {chained} chained flops with D tied low, SE from {SCAN_ENABLE}, SI from the chain and QN into the next scan input only,"
-                f" {tap_flops} flops on {TAP_CLOCK} out of the chains"
+                f" {tap_flops} flops on {TAP_CLOCK} out of the chains, each chained flop on the clock of most of its 8 nearest registers"
                 + (f"; clocks through cells: {', '.join(muxed)}" if muxed else "")
                 + (f"; {len(problems)} problems, first {problems[:5]}" if problems else ""))
     return clocks, chained, tap_flops, problems
@@ -324,7 +376,10 @@ def check_reach(report, level, groups):
               f" corner ({xs[corner]:.2f}, {ys[corner]:.2f}) {in_reach[corner]} groups, nearest {best[corner]:.2f} um;"
               f" edge ({xs[edge]:.2f}, {ys[edge]:.2f}) {in_reach[edge]} groups, nearest {best[edge]:.2f} um;"
               f" {outside} sites farther than {REACH_UM:g} um")
-    report.item(f"{level.name}/reach", outside == 0 and len(order) > 0, detail)
+    counts = numpy.bincount(numpy.minimum(in_reach, 4), minlength=5)
+    detail += "; groups in reach at the sites: " + ", ".join(
+        f"{label} {100.0 * counts[number] / len(xs):.1f}%" for number, label in ((1, "one"), (2, "two"), (3, "three"), (4, "four or more")))
+    report.item(f"{level.name}/reach", outside == 0 and len(order) > 0 and counts[0] == 0, detail)
     return {"sites": len(xs), "worst_um": float(best[worst]), "worst_in_reach": int(in_reach[worst]),
             "fewest_in_reach": int(in_reach[fewest]), "corner_in_reach": int(in_reach[corner]),
             "edge_in_reach": int(in_reach[edge])}
@@ -384,10 +439,34 @@ def check_decap(report, level):
             thresholds = {master.rsplit("_ASAP7_75t_", 1)[1] for _, _, master in run}
             if neighbours and not thresholds <= neighbours:
                 problems.append(f"row {y}: fill at x {run[0][0]:.3f} of {sorted(thresholds)} between {sorted(neighbours)}")
+    # Every site of every row holds a cell: look for row space that no cell covers
+    blocks = []
+    for component in design.components.values():
+        if component["macro"] in BLOCKS and component["at"] is not None:
+            width, height, _ = macros[component["macro"]]
+            x, y = component["at"]
+            left, bottom, right, top = component["halo"]
+            blocks.append((x - left, y - bottom, x + width + right, y + height + top))
+    empty_sites = 0
+    for x0, y, width in design.rows:
+        cells = sorted((component["at"][0], macros[component["macro"]][0]) for component in design.components.values()
+                       if component["at"] is not None and component["macro"] not in BLOCKS and abs(component["at"][1] - y) < 0.001)
+        spans = [(bx0, bx1) for bx0, by0, bx1, by1 in blocks if by0 <= y + 0.135 < by1]
+        edge = x0
+        for x, cell_width in cells + [(x0 + width, 0.0)]:
+            gap = x - edge
+            if gap > 0.001:
+                covered = sum(max(0.0, min(x, bx1) - max(edge, bx0)) for bx0, bx1 in spans)
+                if gap - covered > 0.001:
+                    empty_sites += int(round((gap - covered) / SITE_UM))
+                    if len(problems) < 50:
+                        problems.append(f"row {y}: {gap - covered:.3f} um empty at x {edge:.3f}")
+            edge = max(edge, x + cell_width)
     report.item(f"{level.name}/decap", not problems and decap_count > 0,
                 f"{gaps} fill runs: {decap_count} decap cells of {decap_area:.1f} um2 and {filler_count} plain fillers"
                 + (f"; {len(problems)} runs wrong, first {problems[:3]}" if problems else
-                   "; every run holds the widest decap that fits and plain filler only for the rest, of a neighbour's threshold"))
+                   "; every row site holds a cell, and every run holds the widest decap that fits and plain filler only for the rest,"
+                   " of a neighbour's threshold"))
     return decap_count, decap_area
 
 
@@ -426,10 +505,19 @@ def check_level(report, kind, name, def_path, macros, layers, listing):
                 f"the signal pins of the {len(masters)} spare masters lie on M1, reached by a V1 via from M2, or reach M2 themselves"
                 f" ({', '.join(on_m2) or 'none'}), so a change in V1 and above reaches each"
                 + (f"; not so: {off[:3]}" if off else "") + (f"; no LEF for {missing}" if missing else ""))
+    wired = spare_net_layers(def_path)
+    low = sorted(net for net, found in wired.items() if found & {"M1"})
+    report.item(f"{name}/spare_wires", bool(wired) and not low,
+                f"{len(wired)} nets touch a spare cell, and none has a wire on M1, so a change in V1 and above can cut and"
+                f" join each" + (f"; M1 wires on {low[:5]}" if low else ""))
     clocks, chained, tap_flops, _ = spare_connections(report, level, groups)
     if kind == "top":
+        tap_cells = [entry["at"] for component, entry in design.components.items() if component.startswith("u_tap.") and entry["at"]]
+        tap_spares = [design.components[component]["at"] for component, clock in clocks.items() if clock == TAP_CLOCK]
+        near = sum(1 for cx, cy in tap_cells if any(abs(cx - sx) + abs(cy - sy) <= REACH_UM for sx, sy in tap_spares))
         report.item(f"{name}/tap_group", tap_flops == 2,
-                    f"{tap_flops} spare flops on {TAP_CLOCK} beside the TAP, out of the chains (2 expected)")
+                    f"{tap_flops} spare flops on {TAP_CLOCK} beside the TAP, out of the chains (2 expected);"
+                    f" {near} of the TAP's {len(tap_cells)} cells lie within {REACH_UM:g} um of them")
     figures = check_reach(report, level, groups)
     decap_count, decap_area = check_decap(report, level)
     for index, members in sorted(groups.items()):

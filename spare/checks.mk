@@ -12,7 +12,9 @@ GRADE_BUILD_$(SPARE_PART) = $(SPARE_PART_BUILD)
 GRADE_BUILD_$(SPARE_TOP) = $(SPARE_TOP_BUILD)
 SPARE_GRADE_SETTINGS = GRADE_PART_BUILD=$(SPARE_PART_BUILD) GRADE_TOP_BUILD=$(SPARE_TOP_BUILD) \
   GRADE_CHECKS=$(SPARE_CHECKS) GRADE_GSIM_OUT=$(SPARE_GSIM_OUT) GRADE_AUDIT=$(SPARE_AUDIT) \
-  GRADE_LEF=$(SPARE_CHECKS)/lef GRADE_AUDIT_LEVELS="$(SPARE_LEVELS)"
+  GRADE_LEF=$(SPARE_CHECKS)/lef GRADE_AUDIT_LEVELS="$(SPARE_LEVELS)" \
+  GRADE_INPUTS_release="TOP_NETLIST=build/$(GRADE_TOP)/final.v TOP_SPEF=build/$(GRADE_TOP)/final.spef PART_NETLIST=build/$(GRADE_PART)/final.v PART_SPEF=build/$(GRADE_PART)/final.spef" \
+  'GRADE_SDC_release=$$(filter %_$$(1).sdc,$$(SDC_$(GRADE_TOP)))'
 
 .PHONY: spare-check spare-check-bad spare-grade-checks spare-gate-sims spare-flow-audit spare-lef \
   spare-footprint spare-targets spare-project-checks handoff-spare
@@ -25,19 +27,28 @@ spare-check:
 	@{ $(PYTHON) scripts/spare_check.py $(SPARE_CHECK_ARGS) --list $(SPARE_CHECKS)/spare_list.tsv; \
 	  echo $$? > $(SPARE_CHECKS)/spare.status; } | tee $(SPARE_CHECKS)/spare.txt; exit $$(cat $(SPARE_CHECKS)/spare.status)
 
-# The same check on a copy of the routed partition in which one spare gate input is taken off
-# its tie, so that it floats: the check must fail there
+# The same check on copies of both routed levels, each with one spare connection made wrong:
+# a gate input off its tie, a gate output onto a net, a flop's D tied high and a flop's SE
+# tied low. The check must fail on every copy, on the connections item.
 SPARE_BAD := $(SPARE_CHECKS)/bad
+SPARE_FAULTS := untied output data enable
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD)
-	$(PYTHON) scripts/spare_bad_copy.py $(SPARE_PART_BUILD)/final.def $(SPARE_BAD)/final.def
-	@$(PYTHON) scripts/spare_check.py --level part=$(SPARE_PART)-bad $(SPARE_BAD)/final.def \
-	  > $(SPARE_BAD)/spare.txt 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)  .*/connections' $(SPARE_BAD)/spare.txt | cut -c 1-300; tail -n 1 $(SPARE_BAD)/spare.txt; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL  .*/connections: .*not on its group.s tie' $(SPARE_BAD)/spare.txt; then \
-	    echo "spare check on the bad copy: FAIL, as it must"; else echo "spare check on the bad copy: status $$status, not the failure expected"; exit 1; fi
+	@failed=0; for level in $(SPARE_PART) $(SPARE_TOP); do for fault in $(SPARE_FAULTS); do \
+	  copy=$(SPARE_BAD)/$$level-$$fault.def; \
+	  kind=part; lef=; if [ $$level = $(SPARE_TOP) ]; then kind=top; lef="--part-lef $(SPARE_PART_BUILD)/views/vrc_part.lef"; fi; \
+	  $(PYTHON) scripts/spare_bad_copy.py build/$$level/final.def $$copy --fault $$fault > $(SPARE_BAD)/$$level-$$fault.txt 2>&1 || \
+	    { cat $(SPARE_BAD)/$$level-$$fault.txt; failed=$$((failed + 1)); continue; }; \
+	  $(PYTHON) scripts/spare_check.py --level $$kind=$$level-$$fault $$copy $$lef >> $(SPARE_BAD)/$$level-$$fault.txt 2>&1; status=$$?; \
+	  rm -f $$copy; \
+	  line=$$(grep -E '^FAIL  .*/connections:' $(SPARE_BAD)/$$level-$$fault.txt | grep -o 'problems, first.*' | cut -c 1-160); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "spare check on $$level with $$fault: FAIL, as it must ($$line)"; \
+	  else echo "spare check on $$level with $$fault: status $$status, not the failure expected"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "bad copies: $$failed not failing as they must"; [ $$failed -eq 0 ]
 
-# Flat timing with every crossing at both corners, clock tree and layout figures
+# Flat timing with every crossing at both corners, clock tree and layout figures. The flat
+# check's sessions of the release before read release 1.2, the grade, in place of release 1.0.
 spare-grade-checks:
 	@$(MAKE) --no-print-directory grade-checks $(SPARE_GRADE_SETTINGS)
 
