@@ -38,7 +38,7 @@ $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_start_rule,$(level))))
 # exists, which sources the module's own script, or else the module's script.
 spare_script = $(if $(wildcard flow/spare/$(2).tcl),flow/spare/$(2).tcl,flow/$(MODULE_$(1))/$(2).tcl)
 spare_stage_input = $(if $(filter $(SPARE_FIRST_STAGE),$(PREVIOUS_$(MODULE_$(1))_$(2))),build/$(1)/$(SPARE_FIRST_STAGE).odb,build/$(1)/$(PREVIOUS_$(MODULE_$(1))_$(2)).odb)
-spare_stage_inputs = $(call grade_stage_inputs,$(1),$(2)) $(wildcard flow/spare/*)
+spare_stage_inputs = $(call grade_stage_inputs,$(1),$(2)) flow/spare/spare.tcl $(wildcard flow/spare/$(2).tcl)
 
 define spare_stage_rule
 build/$(1)/$(2).sha256: $(3) $(if $(filter $(SPARE_TOP),$(1)),$(SPARE_PART_VIEWS)) FORCE

@@ -20,6 +20,16 @@ proc detailed_route {args} {
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(LEVEL) route.tcl]
 
+# Route the nets whose wires the last repair removed, which the stage leaves unrouted when that
+# repair moved no cell
+set unrouted [spare::unrouted_nets]
+if {$unrouted > 0} {
+  puts "route: $unrouted signal nets without wires after the last repair, routed again"
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  report_router_violations $stage $report
+  save_stage route
+}
+
 # Close what setup the route left open by ECO rounds on the routed database, keeping the
 # database before them
 spare::restore_port_cases

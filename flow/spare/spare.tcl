@@ -810,3 +810,17 @@ proc spare::worst_setup {} {
   }
   return $worst
 }
+
+# Signal nets of two pins or more that have no wire
+proc spare::unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
