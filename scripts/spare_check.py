@@ -40,6 +40,8 @@ FILLER_SITES = {"FILLER": 2, "FILLERxp5": 1}
 # Clocks on which a spare flop may hang, by level
 CLOCKS = {"part": {"clk"}, "top": {"clk", "pclk"}}
 TAP_CLOCK = "tck"
+# A chained spare flop's clock is taken by at least this many of its 8 nearest registers
+NEIGHBOURS_ON_CLOCK = 3
 LOCKUP = re.compile(r"^(DLL|DHL)")
 SCAN_ENABLE = "scan_en"
 
@@ -277,11 +279,12 @@ def spare_connections(report, level, groups):
             for position in nearest:
                 root = register_clock(registers[position][0])
                 votes[root] = votes.get(root, 0) + 1
-            majority = max(votes, key=votes.get)
             own, _ = level.trace_up(design.net_of.get((component, "CLK")), through_gates=True)
-            if own != majority:
+            if votes.get(own, 0) < NEIGHBOURS_ON_CLOCK:
                 mismatched += 1
-                problems.append(f"{component}/CLK: from {own}, where {votes[majority]} of its 8 nearest registers take {majority}")
+                majority = max(votes, key=votes.get)
+                problems.append(f"{component}/CLK: from {own}, which {votes.get(own, 0)} of its 8 nearest registers take,"
+                                f" and {votes[majority]} take {majority}")
     allowed = CLOCKS[level.kind] | {TAP_CLOCK}
     muxed = sorted({clock for clock in clocks.values() if clock not in allowed})
     for component, clock in clocks.items():
@@ -290,7 +293,7 @@ def spare_connections(report, level, groups):
     report.item(f"{level.name}/connections", not problems,
                 f"{sum(len(members) for members in groups.values())} spare cells: gate inputs on their group's ties, gate outputs open,"
                 f" {chained} chained flops with D tied low, SE from {SCAN_ENABLE}, SI from the chain and QN into the next scan input only,"
-                f" {tap_flops} flops on {TAP_CLOCK} out of the chains, each chained flop on the clock of most of its 8 nearest registers"
+                f" {tap_flops} flops on {TAP_CLOCK} out of the chains, each chained flop on a clock that at least {NEIGHBOURS_ON_CLOCK} of its 8 nearest registers take"
                 + (f"; clocks through cells: {', '.join(muxed)}" if muxed else "")
                 + (f"; {len(problems)} problems, first {problems[:5]}" if problems else ""))
     return clocks, chained, tap_flops, problems

@@ -2,6 +2,18 @@
 
 source [file join [file dirname [file normalize [info script]]] spare.tcl]
 
+# Ungated clocks of the scan flops, spares aside
+proc spare::clock_count {} {
+  set clocks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      dict set clocks [spare::ungated_clock $inst] 1
+    }
+  }
+  puts "spare: registers on [dict size $clocks] ungated clocks"
+  return [dict size $clocks]
+}
+
 # Add the grid's groups after the first placement, so that the stitching, which orders the
 # flops by place, takes their flops into the chains. Add the TAP's group after the stitching,
 # so that its flops on tck stay out of them.
@@ -24,6 +36,13 @@ proc global_placement {args} {
     spare::release
   }
   if {!$spare::grid_done} {
+    # Where the registers hang on more than one clock, place once more for timing before the
+    # groups take the clock of the registers around them, so that those registers stand
+    # about where they end
+    global density
+    if {[spare::clock_count] > 1} {
+      spare::global_placement_base -timing_driven -incremental -density $density
+    }
     set spare::grid_done 1
     set spare::next_index [spare::insert_grid]
     global_connect
