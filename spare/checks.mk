@@ -71,8 +71,18 @@ spare-targets:
 	$(PYTHON) scripts/check_targets.py --part $(SPARE_PART_BUILD)/place.def --top $(SPARE_TOP_BUILD)/place.def \
 	  --lef $(SPARE_PART_BUILD)/views/vrc_part.lef
 
+# Equivalence of the final netlists. The project checks hold the netlists as they stand, so a
+# result older than its netlist is removed first, to be proved again.
+.PHONY: spare-equiv-fresh
+spare-equiv-fresh:
+	@for level in $(SPARE_LEVELS); do \
+	  result=build/equiv/$$level/final/result; \
+	  if [ -f $$result ] && [ build/$$level/final.v -nt $$result ]; then echo "$$level: netlist newer than its equivalence result"; rm -f $$result; fi; \
+	done
+	@$(MAKE) --no-print-directory $(SPARE_HELD_NETLISTS:%=-o %) spare-equiv
+
 # Every project check of the release; each runs whatever the others give
-SPARE_PROJECT_CHECKS ?= spare-check spare-check-bad spare-grade-checks spare-gate-sims spare-equiv spare-flow-audit \
+SPARE_PROJECT_CHECKS ?= spare-check spare-check-bad spare-grade-checks spare-gate-sims spare-equiv-fresh spare-flow-audit \
   spare-lef spare-footprint spare-targets
 SPARE_HELD_NETLISTS = $(foreach level,$(SPARE_LEVELS),build/$(level)/final.v)
 spare-project-checks:
