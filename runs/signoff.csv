@@ -35,6 +35,24 @@ vrc_part_1100,setup_slack_ns,0.038615
 vrc_part_1100,synth_cells,57844
 vrc_part_1100,timed_endpoints,138196
 vrc_part_1100,wire_length_um,565161
+vrc_part_1100_spare,bench_dense_end_ns,10627
+vrc_part_1100_spare,bench_dense_start_ns,6653
+vrc_part_1100_spare,bench_lanes,3
+vrc_part_1100_spare,bench_tile_cycles,4867
+vrc_part_1100_spare,bench_tile_samples,50601
+vrc_part_1100_spare,cell_area_um2,11617.8
+vrc_part_1100_spare,core_area_um2,19563.7
+vrc_part_1100_spare,die_area_um2,29645.6
+vrc_part_1100_spare,excepted_endpoints,288
+vrc_part_1100_spare,exceptions,14
+vrc_part_1100_spare,hold_slack_ns,0.003146
+vrc_part_1100_spare,max_delays_ns,9.09
+vrc_part_1100_spare,period_ns,0.909
+vrc_part_1100_spare,power_mw,69.8823
+vrc_part_1100_spare,setup_slack_ns,0.038952
+vrc_part_1100_spare,synth_cells,57844
+vrc_part_1100_spare,timed_endpoints,138564
+vrc_part_1100_spare,wire_length_um,568960
 vrc_top,bench_dense_end_ns,11101
 vrc_top,bench_dense_start_ns,6935
 vrc_top,bench_lanes,3
