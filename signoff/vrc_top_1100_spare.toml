@@ -101,10 +101,10 @@ reason = "the scan inputs move only while shifting; in the other modes the teste
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.*", "spare_g*"]
+from = ["u_apb_regs.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
-reason = "a chain that ends in the APB registers, or in a spare flop on their clock beside them, is read only while shifting, when they run on clk"
+reason = "a chain that ends in the APB registers is read only while shifting, when they run on clk"
 
 [[crossing]]
 scheme = "other"
