@@ -110,3 +110,22 @@ vrc_top_1100,synth_cells,25789
 vrc_top_1100,tile_lane_cycles,14601
 vrc_top_1100,timed_endpoints,74036
 vrc_top_1100,wire_length_um,643226
+vrc_top_1100_spare,bench_dense_end_ns,10627
+vrc_top_1100_spare,bench_dense_start_ns,6653
+vrc_top_1100_spare,bench_lanes,3
+vrc_top_1100_spare,bench_tile_cycles,4867
+vrc_top_1100_spare,bench_tile_samples,50601
+vrc_top_1100_spare,cell_area_um2,5449.7
+vrc_top_1100_spare,core_area_um2,26387.9
+vrc_top_1100_spare,die_area_um2,150324
+vrc_top_1100_spare,excepted_endpoints,2780
+vrc_top_1100_spare,exceptions,38
+vrc_top_1100_spare,hold_slack_ns,0.008042
+vrc_top_1100_spare,max_delays_ns,19.999
+vrc_top_1100_spare,period_ns,0.909
+vrc_top_1100_spare,power_mw,316.751
+vrc_top_1100_spare,setup_slack_ns,0.010078
+vrc_top_1100_spare,synth_cells,25789
+vrc_top_1100_spare,tile_lane_cycles,14601
+vrc_top_1100_spare,timed_endpoints,74484
+vrc_top_1100_spare,wire_length_um,657050
