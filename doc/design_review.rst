@@ -663,3 +663,184 @@ the statement of work, the plan and the grade's files alone, gave GR1 to GR9.
      - ``make grade-checks`` shows which constraints each session read, not
        which partition
      - open: partly fixed
+
+Production base review
+======================
+
+Release 1.3, the grade with spare cells and decap (*Rosebay-VRC specification*,
+Production base: spare cells and decap (release 1.3)), was reviewed twice. The
+plan's own review gave S1 to S5, which the plan fixed before the work began. A
+second review of the release as built, made from the statement of work, the
+plan and the release's files and reports alone, gave SR1 and the rows after
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - Spare flops with every input tied and the output open cannot sit in
+       the chains, so a check of tied inputs fails on every chained flop,
+       and tying the scan pins leaves a used spare unscanned.
+     - serious
+     - A spare flop's D is tied low, its clock, SI and SE are connected as on
+       its neighbours and its QN drives only the next scan input; the check
+       accepts exactly that, and equivalence counts the spare flops as
+       registers that the RTL lacks.
+     - ``make spare-check`` on both routed levels (92 and 112 chained flops,
+       2 on ``tck``); ``make spare-check-bad``, where each of four faults in
+       copies of both levels fails the check; scan shift through all 214 chains in the
+       gate-level run; equivalence of both final netlists (registers 16,868
+       against 16,999 in the partition, 7,900 against 8,009 in the top)
+     - passed (run 13)
+   * - S2
+     - At a pitch of 25 um the top's spine needs about 47 groups, not 30,
+       which breaks a 2% cap, and groups in the channels between partitions
+       break their rule of repeaters only.
+     - serious
+     - The cap is 2.5% of each level's cells, no group stands in a channel,
+       and the reach rule covers the row sites outside the channels.
+     - ``make spare-check``: 46 groups and 0.94% of the partition's cells,
+       57 groups and 2.33% of the top's; the channels hold no rows
+     - passed (run 13)
+   * - S3
+     - The grid skips macros, so a site at the end of a macro pin channel,
+       where the SRAM inputs' hold buffers sit, can lie 30 um from a group,
+       and 18 um was a straight-line figure.
+     - serious
+     - One group at the mouth of each pin channel unless a grid group
+       stands within 8 um, groups added wherever a sample still lies out of
+       reach, and a Manhattan reach to the farthest cell of a group that the
+       check measures at every row site.
+     - ``make spare-check``: every one of 1,341,816 partition and 1,496,302
+       top row sites has all of a group within 24.46 and 23.38 um
+     - passed (run 13)
+   * - S4
+     - No spare flop was on ``tck``, so a TAP fix that needs a flop had none.
+     - minor
+     - The group beside the TAP has its flops on ``tck``, out of the chains.
+     - ``make spare-check`` (``tap_group``: 2 flops on ``tck``, SI and SE
+       tied low, QN open); the chain trace leaves them out
+     - passed (run 13)
+   * - S5
+     - The largest change in reach was derived from the wrong count, and an
+       edge or corner has fewer groups in reach.
+     - minor
+     - The specification derives it from the groups' real places, at the
+       worst site, an edge and a corner.
+     - ``make spare-check`` prints the groups in reach at the worst site, the
+       lower left corner and the middle of the lower edge of each level
+     - passed (run 13)
+   * - SR1
+     - The route stage judged setup with the case analysis that the
+       partition's repair takes off ``scan_en`` and ``test_mode``, saw the
+       ``scan_en`` tree fail by 1.7 ns, and ran four needless ECO rounds,
+       refilling the rows around routed wires, then saved the database
+       without an error.
+     - serious
+     - The stage puts each mode's case analysis on the ports back, reads
+       setup over every mode, and stops with an error when ECO rounds leave
+       setup failing. Both levels were built again.
+     - the route logs of both levels (``route: worst setup at SS``) and the
+       final stages' timing
+     - passed (run 13)
+   * - SR2
+     - Margins fell against release 1.2, most on the ``hit_data`` crossing
+       (+73.0 to +30.4 ps in the first build), and the release's flat check
+       compared with release 1.0.
+     - serious
+     - The flat check's sessions of the release before read release 1.2;
+       the run record gives every margin beside release 1.2's and the
+       crossing's path.
+     - ``make spare-grade-checks`` (before and after against release 1.2)
+     - open: weakness; the top and flat margins stay below release 1.2's
+   * - SR3
+     - The spare tie cells bring ``LIG.LISD.S.7`` markers into the base
+       layers (60 in the partition's sampled windows), and cells beside decap
+       give ``GATE.ACTIVE.S.4`` markers (5); release 1.2 has neither.
+     - serious
+     - None in this release: the markers lie inside the kit's tie cells,
+       four to a cell, and the plan asks for a TIEHI and a TIELO in every
+       group. Sign-off does not judge either rule. The specification names
+       both.
+     - sign-off DRC of both levels (sampled windows)
+     - open: weakness
+   * - SR4
+     - Only the partition had passed sign-off, and the specification gave the
+       top's drop as met.
+     - serious
+     - Both levels signed off with ``--record``, then ``--release``.
+     - whole sign-off runs of both levels
+     - passed (run 13: both levels SIGNOFF PASS with --record and --release); the clean make signoff of seven configurations is still open
+   * - SR5
+     - Most row sites have one or two groups in reach, the groups hold x1
+       cells and no buffer, and the specification did not weigh timing.
+     - minor
+     - The specification gives the share of sites by groups in reach and
+       says that every change is timed in its own sign-off. No buffer or
+       denser groups were added.
+     - ``make spare-check`` (groups in reach at the sites)
+     - open: weakness
+   * - SR6
+     - The TAP's group stood at the median of the TAP's cells, with 12 of
+       74 within 25 um.
+     - minor
+     - The group stands at the TAP cell with the most TAP cells within
+       25 um, and the check counts them.
+     - ``make spare-check`` (``tap_group``)
+     - partly fixed (run 13: 16 of the 74 TAP cells within 25 um of the group in the routed top, 30 at placement)
+   * - SR7
+     - A group's flops took ``clk`` from one nearest register while the
+       registers around them are on the APB clock, and the check accepted any
+       allowed clock.
+     - minor
+     - A group takes the clock of most of its eight nearest registers, and
+       the check fails a chained spare flop whose clock differs from that of
+       most of its eight nearest registers, or that a gate behind the APB
+       clock's multiplexer drives.
+     - ``make spare-check`` (``connections``)
+     - passed (run 13)
+   * - SR8
+     - The spare check could pass with an M1 wire on a spare net, empty row
+       space, or faults shown failing only on a drawn design.
+     - minor
+     - The check reads the wires of every spare net and fails on M1, fails
+       on any row site without a cell, and runs on copies of both levels
+       with four faults (a gate input untied, a gate output on a net, a
+       flop's D tied high, a flop's SE tied low). The SI source is still
+       taken from any scan cell, not the chain's order.
+     - ``make spare-check-bad`` (8 copies), ``tests/test_spare_check.py``
+       (drawn design with 8 faults)
+     - partly fixed (run 13)
+   * - SR9
+     - Equivalence holds ``scan_en`` low and only counts registers, so it
+       says nothing of how the spares are connected.
+     - minor
+     - The specification says so. The spare check judges the connections,
+       and the gate-level shift covers every chain with the spare flops.
+     - ``make spare-check``, ``make spare-gate-sims``
+     - open: weakness
+   * - SR10
+     - The top's spares are 2.33% against the 2.5% cap, and the flow adds
+       groups for reach without looking at the cap; the specification's
+       24.2 um bound did not hold after legalization.
+     - minor
+     - The specification gives the reach as measured. The cap is checked on
+       the routed levels only.
+     - ``make spare-check`` (``groups``, ``reach``)
+     - open: weakness
+   * - SR11
+     - The specification section left out when the flops are held and the
+       route's ECO rounds, and the run record, README, hand-off and pictures
+       were missing.
+     - minor
+     - Written; the footprint check's notes on the clock trunk's placed
+       buffers are given in the run record.
+     - this release's documents and ``make handoff``
+     - passed (run 13)

@@ -469,6 +469,68 @@ commit.
   it checks the others: 74 of 74 items on the release 1.2 commit, slacks
   within 0.805 ps of sign-off.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with spare cells and decap in both levels, built
+as the base for production. The function, the registers, the constraints and
+every figure that you integrate against are release 1.2's, and the block
+keeps release 1.0's outline, pins, SRAM and partition places, power grid and
+clock H. Inside both levels the placement, the clock trees, the chains and the
+routing are new. The points below differ from release 1.2. The figures come
+from run 13 and the hand-off built on the release 1.3 commit.
+
+- Views: ``make handoff`` writes both levels' views into
+  ``build/handoff/vrc_top_1100_spare`` as it does for release 1.2, and adds
+  ``spare_list.tsv``, one line for each spare cell (level, group, instance,
+  cell, place, orientation and clock).
+- Scan: the spare flops are in the chains, so a chain holds a few more flops
+  than in release 1.2 (214 chains of 350 to 361 flops, so each pattern takes 361 shift cycles). Use the release 1.3 chain files. The two
+  spare flops beside the TAP are on ``tck`` and in no chain.
+- Cells: each partition holds 644 spare cells beside 67,998 of the function
+  and 41,185 decap cells, and the top 798 spare cells beside 33,474 and
+  61,913 decap cells. The spare and decap cells are in the netlists and the
+  GDS. Equivalence leaves the decap cells out with fill and taps, and counts
+  the spare flops as registers that the RTL lacks.
+- Power: the decap cells have no Liberty, so the power figures leave their
+  leakage out, and no dynamic drop analysis was made.
+
+Metal-only changes
+------------------
+
+A later fix to release 1.3 can keep its base layers (every device layer, the
+local interconnect, V0 and M1, with every cell, fill and decap cell in its
+place) and change only V1 and the metals above. Such a change uses the spare
+groups of the level it fixes. A group holds two scan flops, two each of NAND2,
+NOR2, AOI22 and INV, an XOR2 and an AO22, with the group's own TIEHI and TIELO
+cells. Find the groups near the logic to be changed in ``spare_list.tsv``:
+every row site has all of one group within 25 um of routed wire, and the
+specification lists how many groups each level has in reach at its worst
+sites.
+
+To use a spare gate, cut its inputs from the group's tie net and connect them
+to the new nets, and connect its output, all in V1 and above. Every spare pin
+lies on M1 where a V1 via reaches it, or reaches M2 itself. To use a spare
+flop, cut its D from the tie net and drive it from the new logic. Its clock,
+scan input, scan enable and scan output already stand where they must: the
+flop is clocked on an ungated branch of the clock of the registers around it
+and sits in a chain, so the change needs no change to the clock tree or the
+chains. The flops beside the TAP are on ``tck``.
+
+A metal-only change must keep the following:
+
+- Every cell in its place and of its master. A spare that the change uses
+  keeps its master and place; the change alters only its connections.
+- The tie cells. A tie cell must go on driving the inputs of the spares left
+  unused, so cut an input from the tie net, never the tie cell's output.
+- Every spare input left unused on its tie, and every spare output left
+  unused open.
+- The chains. A used spare flop stays in its chain with SI, SE and QN as they
+  are; its QN may drive new logic besides the next scan input.
+- Timing of the changed paths, signed off again in every mode and corner, with
+  the change's own configuration holding the base layers by a ``[frozen]``
+  table against this release's routed databases.
+
 What rests on estimates or was not checked
 ==========================================
 

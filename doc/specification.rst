@@ -8,7 +8,9 @@ block sits in each shader engine of a tile-based deferred GPU, four to a chip,
 and serves terrain and medical volume display. It is built on ASAP7 for a core
 clock of 1.05 GHz (0.952 ns) as four identical hardened partitions
 (``vrc_part``) around a shared top (``vrc_top``), with about 295,000 cells and
-56 SRAM macros.
+56 SRAM macros. Every cell of the function serves it. The spare cells of
+release 1.3 are physical ECO provisions like tap, fill and decap cells, and
+are counted apart (Production base: spare cells and decap (release 1.3)).
 
 The ports, word formats, registers and the outcome of each conflict at the
 ports are specified in *Rosebay-VRC interface*. The requirements are those of
@@ -975,6 +977,9 @@ cells. A later release that wants metal-only changes needs the following.
 - An exception in the statement of work for cells that do not yet serve the
   function.
 
+Release 1.3 builds these spare groups into both levels of the 1.10 GHz grade
+(Production base: spare cells and decap (release 1.3)).
+
 Speed grade 1.10 GHz
 ====================
 
@@ -1138,6 +1143,310 @@ synthesis met the 909 ps estimate with 10 ps to spare at a smaller area, and
 the layout's repair then took the remaining paths with sizing alone. Neither
 level needed new buffering of the spine, a port register moved, or an RTL
 change, so ``grade/`` holds no patch. Run 12 gives the figures stage by stage.
+
+Production base: spare cells and decap (release 1.3)
+====================================================
+
+Release 1.3 is release 1.2, the 1.10 GHz grade, built again with spare cells
+and decap in both levels, so that its base layers can go to production and a
+later fix can be made as a metal-only change. The function, the RTL (the
+grade's copy of the release 1.1 sources), the constraints
+(``constraints/grade/``), the period of 0.909 ns and every target of the grade
+stand unchanged: setup at SS and hold at SS and FF in every mode with 30 ps
+and 8 ps of uncertainty and 5% OCV, the clock at the partition pins,
+insertion and skew, the SLVT share, IR drop, chains and lockups, BIST, the
+first placement's utilization band and the throughput in cycles. It is pin-
+and footprint-compatible with release 1.0 exactly as the grade is.
+
+Sources and builds
+------------------
+
+The sign-off configurations are ``vrc_part_1100_spare`` and
+``vrc_top_1100_spare``, each with its own locked limits, whose bars are the
+grade's. ``make spare`` builds both levels into
+``build/vrc_part_1100_spare`` and ``build/vrc_top_1100_spare``; the release's
+top places the release's own partition. Both levels start from the grade's
+synthesized netlists, copied with the same SHA-256, and from the grade's
+database after scan insertion, which holds the grade's floorplan, grid, pins
+and scan flops. The layout is new from global placement on. Each stage runs
+the level's own script of the grade; ``flow/spare/place_global.tcl``,
+``repair.tcl`` and ``route.tcl`` source it with the spare groups, the spare
+flops' hold after the tree and the decap added (``flow/spare/spare.tcl``). Releases 1.0, 1.1 and 1.2 build from the same
+checkout with their DEFs unchanged, and ``make release-defs`` compares all
+five with the digests that runs 11 and 12 signed off.
+
+Spare cells are not cells of the function
+-----------------------------------------
+
+Every cell of the function serves it, as the statement of work asks. Spare
+cells are physical ECO provisions, like tap, fill and decap cells: they are
+not logic of the function, functional mode never reads them, and they are
+counted apart. The cell targets (65,000 a partition, 35,000 in the top,
+295,000 in all) are compared with the function's cells alone, and no size
+figure rests on the spares. The spares stay under 2.5% of each level's cells.
+
+Groups
+------
+
+A group holds 14 cells of the regular threshold, in two abutting rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cells
+     - Master
+     - Connection
+   * - 2 scan flops
+     - ``SDFHx1_ASAP7_75t_R``, the design's flop cell
+     - D tied low; CLK, SI and SE as on the neighbouring registers
+   * - 2 NAND2, 2 NOR2, 2 INV, 1 XOR2
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``XOR2x1``
+     - every input on the group's TIEHI, output open
+   * - 2 AOI22, 1 AO22
+     - ``AOI22x1``, ``AO22x1``
+     - every input on the group's TIELO, output open
+   * - 1 TIEHI, 1 TIELO
+     - ``TIEHIx1``, ``TIELOx1``
+     - drive the group's own inputs only
+
+A group is 3.62 um wide and two rows (0.54 um) high, 1.85 um2 of cells. Group
+N's cells are ``spare_gN_*`` (``spare_gN_ff0``, ``spare_gN_nand2_1``, ...), and
+its tie nets ``spare_gN_hi`` and ``spare_gN_lo``.
+
+Places. The groups are placed after the first global placement, in this order:
+
+1. A grid over the bounding box of the level's rows: C columns and R rows of
+   places, each pitch at most 25 um, and half the two pitches together at most
+   22.5 um. A point between four places is then within 22.5 um of a place,
+   and within about 24 um of every cell of its group, whose cell centres
+   lie within 1.5 um across and 0.14 um up or down of the group's centre as
+   drawn. Legalization may later move a cell of a group by a few sites, so
+   the check measures the reach from the cells' final places. A place that
+   lies in
+   no free row space moves to the nearest free space of two abutting rows
+   within 10 um, or is skipped.
+2. One group at the mouth of each SRAM pin channel, where the hold buffers of
+   the SRAM inputs sit, unless a grid group stands within 8 um of it. Neither
+   level's pin channels hold rows (the rows begin at the macros' halo), so the
+   group stands in the first rows beyond the channel's end.
+3. More groups wherever a sample point of the row space (every um of every
+   second row) still lies farther than 24 um from all of one group.
+4. In the top, after the chains are stitched, the group beside the TAP, with
+   its flops on ``tck``. The TAP's 74 cells spread over the spine, so the
+   group stands at the TAP cell that has the most other TAP cells within
+   25 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Partition
+     - Top
+   * - row space
+     - 222.26 x 88.02 um above the SRAM row
+     - the spine, 454.57 x 58.05 um, less the tile buffer
+   * - grid
+     - 10 x 4 places, 22.23 x 22.00 um, all placed
+     - 19 x 3 places, 23.92 x 19.35 um; 53 placed, the 4 middle places over
+       the tile buffer skipped, the other places there moved onto the rows
+       beside its macros
+   * - pin channel mouths
+     - 6 groups, above the six channels
+     - 1 group; a grid group serves the other 3 within 8 um
+   * - added for reach
+     - none
+     - 2
+   * - beside the TAP
+     - none
+     - 1, flops on ``tck``
+   * - groups, cells
+     - 46 groups, 644 cells
+     - 57 groups, 798 cells
+   * - share of the level's cells
+     - 0.94% of 68,642 (cap 2.5%)
+     - 2.33% of 34,272 (cap 2.5%)
+
+The plan expected about 41 groups a partition and 47 in the top. The
+partition's figure is 46 because a 25 um grid with the groups' own extent
+needs 10 columns, not 9, and its six pin channel mouths each get one. The
+top's is 57 because the places over the tile buffer move onto the narrow
+rows beside its macros instead of being dropped, so that those rows stay in
+reach, and two more groups close the last gaps. The channels between
+partitions hold no rows, so no group stands there.
+
+Connections and clocks. Every input of a spare gate is tied to its group's
+TIEHI or TIELO, and every output stays open. The gates and ties, and their tie
+nets, are held by ``dont_touch`` from global placement on. The spare flops are
+held only from the first repair after the clock tree, since a ``dont_touch``
+flop stops the tree builder, and a repair left free upsized three of them in
+the first build. A spare flop's clock is the clock that most of the eight
+registers nearest its group take, followed up through the clock gates to an
+ungated net. Where the registers hang on more than one clock, as in the top,
+the level is placed once more for timing before the groups go in, so that
+the registers stand about where they end; the check asks that at least three
+of the eight registers nearest each spare flop take its clock. The clocks are
+``clk`` in a partition, and in the top ``clk`` or the APB clock after its
+multiplexer (``u_pclk_mux``, ``pclk`` in functional mode). The tree
+builder then hangs it on an ungated branch, and a metal-only change that uses
+it needs no change to the tree. Its SE is on
+``scan_en``, and the stitching, which orders the flops by place, puts it in a
+chain like any other flop, so that its QN drives only the next scan input.
+The two flops beside the TAP are on ``tck`` with SI and SE tied low and QN
+open, out of the chains as the TAP's own flops are. The groups stand firm
+through both global placements and are then placed like any cell, so that
+legalization can move one off a cell that a later stage fixes in place (the
+clock H's centre buffer took a place of the top's grid).
+
+No timing exception covers a spare cell. In the top, a chain may end on a
+spare flop on the APB clock beside the APB registers, as it may end on an APB
+register, and the sign-off configuration lists that crossing to ``scan_out``
+with theirs. Equivalence proves both final netlists equal to the grade's RTL
+with the spares in them. It counts the spare flops among the registers that
+the RTL lacks, but does not name them; their outputs reach only scan inputs,
+which ``scan_en`` held low never selects.
+
+Closing the route
+-----------------
+
+The route stage of each level first routes any net that its last repair left
+without a wire, then times the routed wires with each mode's case analysis on
+the ports, as the constraints give it. Where setup
+still fails, ECO rounds on the routed database follow, with the database
+before them kept as ``route_before_eco``. A round moves each buffer of a
+failing path that stands more than 10 um off the box of its driver and loads
+to the middle of that box, or else routes again each net of a failing path
+whose wire is longer than 1.5 times its pins' span plus 10 um, or else repairs
+setup by sizing and buffering. The rows are filled again before each routing
+pass. A stage that still fails setup after four rounds stops with an error.
+Then each net that drives a pin past its slew limit is routed again where its
+wire runs far longer than its pins' span, or else repaired by sizing and
+buffering, in up to three rounds, and a net still past the limit stops the
+stage.
+In the release's build the partition needed no round. The top's route left
+setup 88.9 ps short on nets that the router had taken around the tile buffer,
+two to five times their pins' span, and one round routed six of them again
+and met setup (run 13).
+
+Base layers and metal-only changes
+----------------------------------
+
+The base layers are every device layer, the local interconnect, V0 and M1,
+with every cell, fill and decap cell in its place. A later metal-only change
+keeps them and changes only V1 and the metals above; its own sign-off
+configuration holds them with a ``[frozen]`` table against this release's
+routed databases. Every spare pin that such a change rewires is reached from
+M2 and above: the signal pins of the nine spare masters lie on M1, where a V1
+via from M2 lands, and D, SI and SE of the flop and both inputs of the XOR2
+reach M2 themselves. To use a spare input, the change cuts its M2 or V1
+connection to the tie net, which the router drew above M1, and wires the new
+net in V1 and above.
+
+One group can build, for example:
+
+- a two-input function of two existing nets into a new register: NAND2 or
+  NOR2 (with INV for AND or OR, XOR2 for a compare) into a spare flop's D;
+- a gated hold of one register: AO22 as a 2:1 multiplexer on its D (INV for
+  the select's complement), the register's own output fed back;
+- a two-bit compare of two pairs of nets: two XOR-like terms from XOR2 and
+  AOI22 with INV, joined in a NOR2;
+- up to two new registers, each with a 2:1 multiplexer or a two-input
+  function ahead of it.
+
+The largest change is bounded by the groups within 25 um of the place where
+it is needed. The spare check counts them at every row site of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Site
+     - Partition
+     - Top
+   * - fewest groups in reach (worst site)
+     - 1 (beside the west edge, at (0.03, 46.84) um)
+     - 1 (at (301.83, 186.44) um, in the rows beside the tile buffer)
+   * - lower left corner
+     - 2 groups, the nearest wholly within 23.22 um
+     - 1 group, wholly within 23.11 um
+   * - middle of the lower edge
+     - 4 groups
+     - 1 group
+   * - largest reach to a nearest group
+     - 24.46 um
+     - 23.38 um
+
+Where one group is in reach, the largest change is one group: two flops and
+ten gates, for example two new registers with a two-input function each, or
+one gated hold and one compare. Where four are in reach, four times that.
+Most sites have two groups in reach. The share of row sites with one, two,
+three and four or more groups in reach is 9.0, 65.5, 22.6 and 2.9% in the
+partition and 15.9, 60.4, 21.3 and 2.4% in the top. The gates are x1 cells of
+the regular threshold and a group holds no buffer, so a change that drives a
+long net, or lands on a path with a few picoseconds of slack, may not meet
+timing with the cells in reach. Every change is timed in its own sign-off.
+
+The kit's ``TIEHIx1`` and ``TIELOx1`` layouts carry four markers of the rule
+``LIG.LISD.S.7`` each, in the local interconnect, and some SLVT cells beside
+decap cells give ``GATE.ACTIVE.S.4`` markers. Sign-off does not judge these
+rules, which stock blocks break too, and a metal-only change cannot remove
+them, since they lie in the base layers.
+
+Decap
+-----
+
+Decap fills the rows. Every free row space that takes a decap cell gets the
+widest that fits (``DECAPx10``, ``x6``, ``x4``, ``x2``, ``x1``: 22, 14, 10, 6
+and 4 sites), and plain filler (2 and 1 sites) takes only the gaps too narrow
+for one. Each fill cell takes the threshold of its neighbour. Decap goes in
+before detailed routing: each detailed placement of the routing stage first
+takes fill and decap out, so that repairs find room, and puts them back, and
+each detailed route fills whatever is still free first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Partition
+     - Top
+   * - decap cells
+     - 41,185
+     - 61,913
+   * - decap area
+     - 7,107.1 um2
+     - 15,816.3 um2
+   * - plain fillers
+     - 37,486
+     - 22,997
+
+The kit's Liberty has no decap cells, so the power figure leaves their
+leakage out, and the kit gives no capacitance for them, so no dynamic drop
+analysis is made. Static drop does not depend on decap. Sign-off reads
+0.128% at VDD and 0.126% at VSS in a partition (limit 0.5%) and 1.50% and
+1.65% in the top (limit 1.9%), at 69.9 mW a partition and 316.8 mW for the
+block (run 13).
+
+Checks
+------
+
+``make spare-check`` reads both routed DEFs. It lists every spare cell (level,
+group, instance, cell, place, orientation, clock) in ``spare_list.tsv``,
+which the hand-off carries, counts the groups and their share of the level's
+cells, measures the reach from every row site to every group, and checks the
+connections above and the decap. It fails on a spare gate input that is not on
+its group's tie, a spare gate output that drives a net, a spare flop connected
+otherwise than above, a clock through a gate, a row site outside the channels
+between partitions farther than 25 um from all of one group, or a fill run
+that holds plain filler where a decap cell fits, any row site without a
+cell, or a wire of a spare net on M1. ``make spare-check-bad`` runs it on
+copies of both routed levels with one fault each (a spare gate input off its
+tie, a gate output on a net, a flop's D tied high, a flop's SE tied low),
+where it must fail, and ``tests/test_spare_check.py`` runs it on a small
+drawn design with each fault. Every project check of the grade runs on the
+release's databases (``make spare-project-checks``), and ``make signoff-1.3``
+signs off both levels and runs them all.
 
 Sizes and margins
 =================

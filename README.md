@@ -14,6 +14,61 @@ and the review of the plan in `doc/design_review.rst`. The tools that run each s
 every level; only its SIGNOFF PASS counts as signed off. The RTL is frozen: a change now needs a
 reason from a report, a review or a failing test.
 
+## Release 1.3: the 1.10 GHz grade with spare cells and decap
+
+Release 1.3 is release 1.2 built again as the base that goes to production: both levels carry
+spare cell groups for later metal-only changes, and decap fills every free row space that takes
+one (specification, Production base: spare cells and decap (release 1.3)). The function, RTL,
+constraints, period and targets are the grade's, and the footprint is release 1.0's. Both levels
+start from the grade's synthesized netlists and scan database, and the layout is new from global
+placement on. A group is two scan flops, two each of NAND2, NOR2, AOI22 and INV, an XOR2 and an
+AO22, with a TIEHI and a TIELO. Each partition holds 46 groups and the top 57, so that every row
+site has all of one group within 25 um of routed wire. The spare flops sit in the scan chains,
+and the two beside the TAP are on `tck`. The spares are counted apart from the function's cells.
+`make spare` builds the release into `build/vrc_part_1100_spare` and `build/vrc_top_1100_spare`,
+`make signoff-1.3` signs off `vrc_part_1100_spare` and `vrc_top_1100_spare` and runs the
+release's project checks (`make spare-project-checks`), and `make handoff` writes its views, with
+the list of spare cells, into `build/handoff/vrc_top_1100_spare`. `doc/integration.rst` says how
+a metal-only change uses the spares and what it must keep.
+
+**Release 1.3 is commit `ea4aa0f`.** Both levels were built from the committed files (run 13),
+and their whole sign-off runs with `--record` end in SIGNOFF PASS (`vrc_part_1100_spare` 28
+checks, `vrc_top_1100_spare` 29 checks, figures in `runs/signoff.csv`); with `--release`, `vrc_part_1100_spare` ends in SIGNOFF PASS (29 checks, the record included) on the files of `72803ef`, which differ from `ea4aa0f` only in the top's record rows, and `vrc_top_1100_spare`'s run on `ea4aa0f` ends in SIGNOFF PASS (30 checks, the record included).
+Every project check of the release passed on its databases (`make spare-project-checks`: the
+spare check, which fails as it must on eight bad copies, flat timing with every partition crossing
+at both corners against release 1.2, the clock tree with the spare flops as sinks, layout figures,
+scan shift through all 214 chains, BIST, the four-state run, equivalence of both final netlists
+with the grade's RTL, the flow audit, LEF and DEF footprint against release 1.0 and the first
+placement's band). `make handoff-spare` was not run on the release commit in this session, so its views and the hand-off check are still to be made. **No clean `make signoff` of the seven configurations has been run
+yet**, so the release is not signed off by the project's own rule; that run is the next work.
+The release's figures below come from run 13. Open items: the top's setup margin is thin
+(+10.1 ps at sign-off, +3.4 ps flat on a tile buffer SRAM's read, whose timing rests on the
+typical-only SRAM model), hold is +3.1 ps in the partition's sign-off and +4.8 ps flat, the kit's
+tie cells and some SLVT cells beside decap put markers of two rules that sign-off does not judge
+into the base layers, and most row sites have one or two groups in reach of x1 cells (design
+review, SR1 to SR11).
+
+| Target | Specification | Release 1.2 | Release 1.3 | State |
+|---|---|---|---|---|
+| Spare groups, share of cells | under 2.5% of each level's cells; a group within 25 um of every row site | none | 46 a partition (644 cells, 0.94%), 57 in the top (798 cells, 2.33%); every site within 24.46 um (partition) and 23.38 um (top) of all of a group | met (`make spare-check`) |
+| Spare connections | gate inputs tied, outputs open, flops in the chains on an ungated clock | | 92 and 112 chained flops, 2 on `tck`; no M1 wire on a spare net; fails on each of 4 faults in copies of both levels | met (`make spare-check`, `make spare-check-bad`) |
+| Decap | the widest decap in every free row space that takes one, before detailed routing | plain filler only | 41,185 cells (7,107.1 um2) a partition, 61,913 (15,816.3 um2) in the top | met (`make spare-check`) |
+| Footprint against release 1.0 | outlines, pins, macro places, grid, clock H | the same | the same: LEF pins and obstructions of both levels, blocks, clock H and grid | met (`make spare-lef`, `make spare-footprint`) |
+| First placement | 62% band | 61.6% | 61.9% | met (`make spare-targets`) |
+| Setup at SS, every mode | no negative slack | partition +38.6 ps, top +22.9 ps (sign-off); flat +11.0 ps | partition +39.0 ps, top +10.1 ps (sign-off); flat +3.4 ps | met |
+| Hold at SS and FF, every mode | no negative slack | partition +5.7 ps, top +8.3 ps (sign-off); flat +5.4 ps at FF, +13.7 ps at SS | partition +3.1 ps, top +8.0 ps (sign-off); flat +4.8 ps at FF, +10.7 ps at SS | met |
+| `hit_data` crossing into the merge, flat | no negative slack | +73.0 ps setup, +41.2 ps hold | +48.0 ps setup, +41.6 ps hold | met (flat check) |
+| Clock at the partition pins | at most 250 ps | 221.9 to 222.4 ps | 231.2 to 236.6 ps | met (flat check) |
+| Clock insertion and skew, spare flops included | 650 ps, 120 ps | 522.5 ps, 54.6 ps | 520.0 ps, 47.4 ps (the latest sinks are spare flops) | met (flat check) |
+| SLVT share | at most 28% | 11.2% partition, 9.7% top, 11.0% in all | 11.0% partition, 7.2% top, 10.6% in all (spares counted) | met |
+| Cells of the function, routed | 65,000 a partition, 295,000 in all | 68,963 and 33,634, 309,486 in all | 67,998 and 33,474, 305,466 in all, spares apart | met |
+| IR drop | 0.5% partition, 1.9% top | partition 0.15% / 0.13%, top 1.49% / 1.64% (VDD / VSS) | partition 0.128% / 0.126%, top 1.50% / 1.65% (VDD / VSS) | met |
+| Power, dense-march window at SS | measured | 69.5 mW a partition, 315.4 mW in all | 69.9 mW a partition, 316.8 mW in all, decap leakage left out | measured |
+| Throughput tile | tile cycles x lanes at most 16,000 | 4,867 x 3 = 14,601 | 4,867 x 3 = 14,601 | met (sign-off goals) |
+| Scan chains | at most 400 flops, within 5% | 214 of 348 to 356 | 214 of 350 to 361; all shift in the netlist simulation | met |
+| Memory BIST on the final netlist | within 50,000 cycles | 2,590 cycles | 2,590 cycles | met |
+| Equivalence | final netlists, spares included, against the grade's RTL | proved | both levels proved; registers 16,999 against the RTL's 16,868 in the partition, 8,009 against 7,900 in the top | met |
+
 ## Release 1.2: the 1.10 GHz grade
 
 Release 1.2 is the release 1.1 function closed at 1.10 GHz (`clk` at 0.909 ns in `func`,
@@ -32,8 +87,10 @@ To build each release:
 - `make eco-layout` builds the release 1.1 top into `build/vrc_top_eco1` from the routed release
   1.0 top.
 - `make grade` builds release 1.2, both levels to GDS and netlists.
-- `make signoff` builds all three and signs off `vrc_part`, `vrc_top`, `vrc_top-eco1`,
-  `vrc_part_1100` and `vrc_top_1100`, then runs every project check of the three releases.
+- `make signoff` builds all four releases and signs off `vrc_part`, `vrc_top`, `vrc_top-eco1`,
+  `vrc_part_1100`, `vrc_top_1100`, `vrc_part_1100_spare` and `vrc_top_1100_spare`, each release
+  followed by its project checks. `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` and
+  `signoff-1.3` do the same for one release; release 1.1 reads release 1.0's partition run.
 - `make handoff` writes the views of every release into `build/handoff` (`vrc_part`, `vrc_top`,
   `vrc_top_eco1`, `vrc_top_1100`).
 
@@ -226,21 +283,22 @@ chip team.
 
     bash .ci/run
 
-installs `make`, `patch`, `git` and `pytest`, then runs `make ci`: the testbench and its coverage through the
+installs `make`, `patch`, `git`, `pytest` and `numpy`, then runs `make ci`: the testbench and its coverage through the
 sign-off command, the reference model's tests, the flow at full size for both levels through
 detailed routing and the final database, the flow audit against `signoff/pending`, equivalence
 of the routed netlists with the RTL, flat timing with the clock tree and layout figure checks,
 the gate-level scan, memory test and unknown-value simulations, the unit benches, the tests
 of these scripts, the
 early sign-off of each placed level and the floorplan and scan target check. `make bench` runs
-the testbench alone, `make signoff` rebuilds the levels of the three releases to GDS and runs the
-whole sign-off of each of the five configurations with `--record`, and then every project check,
-whose failures it counts. With `THREADS=8 SIGNOFF_JOBS=14` on 15 cores and 47 GB it took 2 h 46 min
-from an empty build folder (run 12). Three sign-off runs side by side took all 47 GB and the
+the testbench alone, `make signoff` rebuilds the levels of the four releases to GDS and runs the
+whole sign-off of each of the seven configurations with `--record`, each release followed by its
+project checks, whose failures it counts. With `THREADS=8 SIGNOFF_JOBS=14` on 15 cores and 47 GB
+the five configurations of releases 1.0 to 1.2 took 2 h 46 min from an empty build folder (run 12);
+no clean run of all seven has been made yet. Three sign-off runs side by side took all 47 GB and the
 kernel stopped one (run 12), so nothing else heavy should share the machine.
 
 Besides the tools listed in `tools/README.rst`, `make signoff` and `make handoff` need what
-`.ci/run` installs (GNU Make 4.3 or newer, `patch`, and `pytest` for Python 3.11 or newer),
+`.ci/run` installs (GNU Make 4.3 or newer, `patch`, and `pytest` and `numpy` for Python 3.11 or newer),
 `sha256sum`, `cmp` and `diff`, the `klayout.db` module in the Python that writes the GDS
 (`LAYOUT_PYTHON`, by default `$PYTHON_EXE`), Verilator, the `signoff` command, OpenROAD for the
 pictures, OpenSTA (`sta`) for the hand-off timing, `FLOW_HOME` with `platforms/asap7`, and a
@@ -252,13 +310,16 @@ stop within a second, before anything is built, and name every missing item:
 
     $ make signoff PYTHON=/usr/bin/python3
       MISSING  pytest for /usr/bin/python3 (PYTHON): ModuleNotFoundError: No module named 'pytest'; install it with /usr/bin/python3 -m pip install pytest
-    prerequisites: 1 of 18 missing
+    prerequisites: 1 of 19 missing
     scripts/prerequisites.mk:28: *** missing prerequisites of make signoff: pytest for /usr/bin/python3 (PYTHON). Nothing was built; make prerequisites shows every item.  Stop.
 
 `SKIP_PREREQUISITES=1` leaves the check out, for debugging only.
 
 For the 1.10 GHz grade, CI copies the grade's sources and runs the lock, design and bench
-checks of `vrc_part_1100` and `vrc_top_1100`. The grade's layout, its whole sign-off runs and its
+checks of `vrc_part_1100` and `vrc_top_1100`, and of release 1.3's `vrc_part_1100_spare` and
+`vrc_top_1100_spare`. The spare check's tests on a small drawn design run with the other script
+tests. Release 1.3's layout, whole sign-off runs and project checks (`make spare-project-checks`)
+run only in `make signoff` and `make signoff-1.3`. The grade's layout, its whole sign-off runs and its
 project checks (`make grade-project-checks`: flat timing with every partition crossing, clock
 tree, layout figures, gate-level runs, equivalence, flow audit, LEF and DEF footprint against
 release 1.0, the grade's bumps and the first placement's utilization), and the check that the
