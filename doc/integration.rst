@@ -217,9 +217,10 @@ Resets
 ======
 
 Each clock domain has its own asynchronous, active-low reset, which asserts at
-once and is released through a synchronizer inside the block. You can assert
-each alone, in any order and overlapping, and what each does alone is given in
-*Rosebay-VRC specification*, Resets.
+once and is released through a synchronizer inside the block. After power-up,
+done in the order below, you can assert each alone, in any order and
+overlapping, and what each does alone is given in *Rosebay-VRC specification*,
+Resets.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,10 @@ each alone, in any order and overlapping, and what each does alone is given in
      - 1 ns, with no ``tck`` edge needed
      - TAP, ``test_mode`` and ``bist_run``
 
-At power-up you assert all three. After ``rst_n`` is released the core fetches
+At power-up you assert all three, and ``trst_n`` must have been low for at
+least two ``clk`` cycles, with ``clk`` running, before you release ``presetn``.
+Until ``trst_n`` the TAP's flops have no value, and ``test_mode`` may select
+``clk`` for the APB registers. After ``rst_n`` is released the core fetches
 its configuration from the APB side, and the ready outputs stay low until it has
 arrived. After you leave ``SCAN_MODE`` you apply all three resets. During scan
 shift and capture you hold ``rst_n`` and ``presetn`` high.
@@ -250,8 +254,10 @@ Test
 TAP
 ---
 
-The TAP has a 4-bit instruction register. ``tdo`` changes on the falling edge
-of ``tck``, and data registers shift least significant bit first.
+The TAP has a 4-bit instruction register. ``tdo`` changes only on the falling
+edge of ``tck``, where it takes 0 in every state but Shift-IR and Shift-DR.
+After power-up or ``trst_n`` it keeps its value until ``tck`` falls. Data
+registers shift least significant bit first.
 
 .. list-table::
    :header-rows: 1

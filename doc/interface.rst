@@ -331,8 +331,10 @@ There are 48 chains in each partition and 22 in the top, 214 in all (``C`` in
 the port declaration). Outside shift the tester must still hold ``scan_in`` to
 the shift budget and strobe ``scan_out`` only while shifting
 (*Rosebay-VRC specification*, Scan). ``scan_out`` is tied to 0 in the RTL and the chains are
-stitched by the flow. ``vrc_top`` has one parameter, ``NUM_LANES``, which the
-testbench does not override.
+stitched by the flow. ``vrc_top`` has no parameter. The lane count is the
+constant ``NUM_LANES`` of the package ``vrc_pkg``, 3 in the built design, which
+``vrc_part`` takes as the default of its parameter ``NUM_LANES`` (the top does
+not override it) and ``ID`` reads.
 
 Streams
 =======
@@ -352,8 +354,12 @@ Rays, fill, depth and results are valid/ready streams on ``clk``.
 - Valid can stay low between beats for any number of cycles.
 
 Each input passes a two-entry skid buffer. The three inputs are independent,
-and each of them must deliver the whole of its tile. A tile has at least one
-ray, and pixels can repeat within a tile.
+and each of them must deliver the whole of its tile. The block always takes
+186 rays of a tile ahead of its depth, and a ray beyond those can wait for the
+depth of the tile's earlier hits (*Rosebay-VRC specification*, Tile
+processing). The depth of a tile must therefore not wait for its rays beyond
+the 186th. A tile has at least one ray, and pixels can repeat within a
+tile.
 
 Tile order
 ----------
@@ -372,13 +378,19 @@ A tile starts with its first fill beat. The block accepts beats in this order.
      - when all four partitions have a fill credit. Brick beats can be taken
        one a cycle and map beats one every second cycle on average.
    * - rays
-     - from the cycle after the tile's ``fill_last`` up to its ``ray_last``,
-       while some partition has a ray credit
+     - after the tile's ``fill_last``, up to its ``ray_last``. The first two go
+       into the skid buffer a few cycles after ``fill_last``. The rest are taken
+       once every partition has written the fill (16 cycles after
+       ``fill_last`` for a full fill sent with ``fill_valid`` held high), then
+       one a cycle while some partition has a ray credit.
    * - depth, first beat
      - after the previous tile's last result beat has been read from the tile
        buffer, and at once after reset
    * - depth, other beats
-     - at most one every second cycle
+     - one every second cycle on average. The skid buffer takes two beats ahead
+       of the writer, so the first three beats of a tile can be taken in
+       consecutive cycles, and 128 beats sent with ``depth_valid`` held high
+       are taken within 253 cycles.
    * - results
      - start when the tile is resolved, all 128 depth beats are written and the
        merge pipeline is empty, one beat a cycle while ``res_ready`` is high
@@ -691,6 +703,9 @@ an RO register completes with ``pslverr`` high and has no effect.
   the core has taken the new values, which takes a few ``pclk`` cycles.
 - While the core is in reset, as seen in ``pclk``, all transfers wait.
 - While ``presetn`` is low, ``pready`` is low and no transfer completes.
+
+Every other transfer takes two wait states, since the bus is registered in the
+spine.
 
 A write to ``DENSITY``, ``STEP_LIMIT``, ``T_FAR`` or ``MERGE`` starts a
 configuration transfer that carries all four registers to the core. The write
@@ -1054,7 +1069,9 @@ TILE_SAMPLES to TILE_CYCLES (0x020 to 0x030)
      - RO
      - 0
      - ``clk`` cycles of the last tile from its last fill beat accepted to its
-       first result beat valid
+       first result beat valid. It counts the rising edges of ``clk`` after
+       the one that accepts the last fill beat, up to and including the first
+       at which ``res_valid`` is high.
 
 The four sums are updated when a tile is resolved, and ``TILE_CYCLES`` when its
 first result beat is valid.
@@ -1149,7 +1166,7 @@ reports the depth errors.
      - The excess beats are accepted and dropped.
    * - 2
      - ``FILL_ODD``
-     - ``fill_last`` on beat 0 of a brick
+     - ``fill_last`` on beat 0 of a brick of slot 0 to 254
      - The other half of that brick keeps old data.
    * - 3
      - ``DEPTH_SHORT``
@@ -1166,9 +1183,10 @@ TAP
 ===
 
 The TAP follows the IEEE 1149.1 controller, with a 4-bit instruction register
-that captures ``4'b0001``. ``tdo`` changes on the falling edge of ``tck`` and is
-0 outside Shift-IR and Shift-DR. Data registers shift least significant bit
-first.
+that captures ``4'b0001``. ``tdo`` changes only on the falling edge of ``tck``,
+where it takes 0 in every state but Shift-IR and Shift-DR. After power-up or
+``trst_n`` it keeps its value until ``tck`` falls. Data registers shift least
+significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -1289,11 +1307,12 @@ follows.
    * - The next tile's hits and the previous tile's buffer
      - The rays of a tile are accepted only after the previous tile is
        resolved, so no hit of the previous tile is left. From the time a tile
-       is resolved until its result read starts, the merge holds all hits,
-       since it can only belong to the next tile. The record of written pixels
-       is cleared when the result read starts, and the next tile's depth is
-       accepted only after the last result beat has been read, so a hit of the
-       next tile waits for the depth of its tile.
+       is resolved until its result read starts, the merge holds all hit
+       messages, misses included, since each can only belong to the next tile.
+       The record of written pixels is cleared when the result read starts,
+       and the next tile's depth is accepted only after the last result beat
+       has been read, so a hit of the next tile waits for the depth of its
+       tile.
    * - The next tile's depth and the current tile's result read
      - The first depth beat of the next tile is accepted only after the last
        result beat has been read from the tile buffer.

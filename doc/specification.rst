@@ -29,7 +29,9 @@ Fill
    1,024 opaque depths into the top's tile buffer at the same time.
 
 March
-   Rays are accepted after the last fill beat, one a cycle. The top sends each
+   Rays are accepted after the last fill beat. The first two wait in the top's
+   skid buffer until every partition has written the fill, and the rest are
+   then accepted one a cycle. The top sends each
    ray to a partition, where a march lane steps it through the volume until it
    hits a voxel, leaves the volume, passes the far plane or reaches the step
    limit. Each ray returns one hit message (a miss included), and the top
@@ -44,8 +46,16 @@ waits until all rays of the current tile are resolved and no partition is busy.
 The tile buffer holds one tile, so the next tile's first depth beat waits until
 the last result beat of the current tile has been read from it. The result
 phase of a tile therefore overlaps the fill and the start of the march of the
-next. Rays do not wait for depth. The merge holds a hit whose pixel has no depth
-yet, so you can send a small tile's rays before its depth is complete.
+next.
+
+Rays do not wait for depth as far as the block can hold them. The merge holds a
+hit whose pixel has no depth yet, and the messages behind it keep their rays'
+places. The block therefore always takes ``22 + 8 x NUM_LANES`` rays of a tile
+ahead of its depth in each partition (8 in the ray FIFO, 2 in ray setup, 8 in
+each lane, 4 in the hit queue and 8 in the partition's hit FIFO in the top) and
+2 in the top's skid buffer, 186 at the built 3 lanes. You can send a tile of up
+to that many rays before its depth, but the depth of a larger tile must not wait
+for its rays beyond the 186th.
 
 A ray is resolved when its hit message leaves the merge's write stage. A tile is
 resolved when its last ray (``ray_last``) has been accepted and all of its rays
@@ -113,9 +123,11 @@ The partition holds the march.
    * - ``vrc_mbist``
      - Memory BIST engine of the partition's 12 macros
 
-``NUM_LANES`` is a parameter of ``vrc_top`` that is passed to the partitions.
-It is planned at 4 and can be set from 2 to 5 after trial synthesis. Figures in
-this document are for 4 lanes unless they say otherwise.
+``NUM_LANES`` is a constant of the package ``vrc_pkg``, 3 in the built design,
+set after trial synthesis from the planned 4 (2 to 5 can be set). ``vrc_top`` has
+no parameter. ``vrc_part`` takes the constant as the default of its parameter
+``NUM_LANES``, which the top does not override. Figures in this document are
+for 4 lanes unless they say otherwise.
 
 SRAMs, clock gates, the test clock mux, synchronizers and lockup latches are
 used only through one-module wrappers: ``vrc_sram_256x64``
@@ -587,7 +599,14 @@ APB reset
 - ``pready`` falls at once. A transfer in progress is abandoned, and you repeat
   it after the reset.
 - A configuration transfer or snapshot read in flight is abandoned, and the core
-  side of the handshake returns to idle.
+  side of the handshake returns to idle. The values of an abandoned
+  configuration write may already have reached the core. They then stand until
+  the reset configuration arrives, a few ``pclk`` cycles after the release, so a
+  tile whose first fill beat comes before that may run with them.
+- The core keeps its pending events (a tile done, an error) until the status
+  handshake takes them, so an event while ``presetn`` is low sets its bits in
+  ``IRQ_STATUS`` and ``ERROR`` after the reset ends. An event that the core has
+  already put into an answer in the first cycles of the reset is lost.
 - After release the ``pclk`` side sends the reset configuration to the core.
   A tile whose fill has started goes on with its working copy, and the reset
   values apply from the next tile.
@@ -598,19 +617,28 @@ TAP reset
 ``trst_n`` alone puts the TAP into Test-Logic-Reset with ``IDCODE`` as the
 instruction, and sets ``test_mode`` and ``bist_run`` to 0. The TAP controller
 state, the instruction register and the ``test_mode`` and ``bist_run`` flops are
-reset directly by ``trst_n``, so ``tck`` need not run. A running BIST stops and
+reset directly by ``trst_n``, so ``tck`` need not run. The ``tdo`` flop is not
+reset and changes only on the falling edge of ``tck``. After power-up or
+``trst_n``, ``tdo`` keeps its value until ``tck`` falls. A running BIST stops and
 its engines return to idle. Done and fail keep their values until the next run.
 Functional traffic is not affected.
 
 Resets together
 ---------------
 
-The resets can be asserted and released in any order and can overlap. At power
-up you assert all three. When ``rst_n`` is released while ``presetn`` is still
-asserted, the core waits with its readies low until the ``pclk`` side leaves
-reset and sends the configuration. From any start state, the resets bring all
-controlling flops to a known state. The macros keep arbitrary contents, which
-the tile sequence does not read before it writes them.
+At power up you assert all three, and ``trst_n`` must have been low for at
+least two ``clk`` cycles, with ``clk`` running, before you release ``presetn``.
+Until ``trst_n`` the TAP's flops have no value, and ``test_mode`` may select
+``clk`` for the APB domain at the test clock mux, which is not glitch-free
+(Clocks and modes). ``trst_n`` clears ``test_mode``, and the test mode
+synchronizer passes that on within two ``clk`` cycles, so the mux returns to
+``pclk`` while ``presetn`` still holds the APB domain in reset. After that the resets can be asserted and
+released in any order and can overlap. When ``rst_n`` is released while
+``presetn`` is still asserted, the core waits with its readies low until the
+``pclk`` side leaves reset and sends the configuration. From any start state,
+the resets applied in this order bring all controlling flops to a known state.
+The macros keep arbitrary contents, which the tile sequence does not read
+before it writes them.
 
 Floorplan
 =========
@@ -1602,10 +1630,14 @@ Other figures
    * - Item
      - Figure
    * - fill of a full tile
-     - 128 map beats at one every second cycle plus 510 brick beats, at least
-       766 cycles
+     - 128 map beats at one every second cycle on average plus 510 brick beats
+       at one a cycle, which the writer takes in 766 cycles. With the skid
+       buffer two beats ahead of it, the 638 beats sent with ``fill_valid``
+       held high are taken within 764 cycles.
    * - depth of a tile
-     - 128 beats at one every second cycle, at least 256 cycles
+     - 128 beats at one every second cycle on average, which the writer takes
+       in 256 cycles. With the skid buffer two beats ahead of it, the 128
+       beats sent with ``depth_valid`` held high are taken within 253 cycles.
    * - results of a tile
      - 256 beats, at least 256 cycles
    * - BIST

@@ -140,7 +140,7 @@ The grade's figures below come from these runs.
 
 Release 1.1 is ECO 1 on release 1.0, commit `a0748c4`. It adds the register `MERGE` at
 `0x034`, whose bit `HIT_WINS_TIE` lets a voxel hit win a tie against the opaque depth
-(`doc/interface.rst`, MERGE). With the bit at 0, its reset value, the block behaves as release
+(*Rosebay-VRC interface*, MERGE). With the bit at 0, its reset value, the block behaves as release
 1.0 except that an access to `0x034` completes without `pslverr`. Only the top changed, as an
 ECO on the routed release top (specification, ECO 1): the released RTL, testbench, model and
 scripts are unchanged, and the changes are patches in `eco/` that `make eco-sources` applies to
