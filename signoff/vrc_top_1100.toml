@@ -8,8 +8,9 @@ synth = "build/vrc_top_1100/synth.v"
 def = "build/vrc_top_1100/final.def"
 gds = "build/vrc_top_1100/final.gds"
 
-# Scan ports outside shift mode keep the shift budget. The mode files cut their paths there,
-# because the tester drives and reads them only while shifting.
+# Scan ports outside shift mode keep the shift budget. In func, capture and mbist this entry
+# holds them to the shift cycle's 4 ns port delays, and the mode files bound their paths with
+# set_max_delay to ten core cycles (Rosebay-VRC specification, Scan).
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture", "mbist"]

@@ -160,8 +160,9 @@ max = 0
 figure = "nets_rerouted"
 max = 900
 
-# Scan ports outside shift mode keep the shift budget. The mode files cut their paths there,
-# because the tester drives and reads them only while shifting.
+# Scan ports outside shift mode keep the shift budget. In func, capture and mbist this entry
+# holds them to the shift cycle's 4 ns port delays, and the mode files bound their paths with
+# set_max_delay to ten core cycles (Rosebay-VRC specification, Scan).
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture", "mbist"]
