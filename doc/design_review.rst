@@ -777,7 +777,7 @@ it.
      - serious
      - Both levels signed off with ``--record``, then ``--release``.
      - whole sign-off runs of both levels
-     - passed (run 13: both levels SIGNOFF PASS with --record and --release); the clean make signoff of seven configurations is still open
+     - passed (run 13: both levels SIGNOFF PASS with --record and --release; run 14: the clean make signoff of all seven configurations SIGNOFF PASS, project checks 0 failed)
    * - SR5
      - Most row sites have one or two groups in reach, the groups hold x1
        cells and no buffer, and the specification did not weigh timing.

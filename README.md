@@ -39,8 +39,12 @@ spare check, which fails as it must on eight bad copies, flat timing with every 
 at both corners against release 1.2, the clock tree with the spare flops as sinks, layout figures,
 scan shift through all 214 chains, BIST, the four-state run, equivalence of both final netlists
 with the grade's RTL, the flow audit, LEF and DEF footprint against release 1.0 and the first
-placement's band). `make handoff-spare` was not run on the release commit in this session, so its views and the hand-off check are still to be made. **No clean `make signoff` of the seven configurations has been run
-yet**, so the release is not signed off by the project's own rule; that run is the next work.
+placement's band). A clean `make signoff` from a fresh clone of `ecdc88b` (documents only after
+`ea4aa0f`) rebuilt and signed off all seven configurations of the four releases in one run:
+every one ends in SIGNOFF PASS with `--record`, each release's project checks count 0 failed,
+the DEFs of releases 1.0 to 1.2 and the release 1.3 partition's equal the earlier builds', and the
+recorded figures equal the committed ones (run 14). `make handoff-spare` was not run to its end,
+so the release's views and the hand-off check are still to be made.
 The release's figures below come from run 13. Open items: the top's setup margin is thin
 (+10.1 ps at sign-off, +3.4 ps flat on a tile buffer SRAM's read, whose timing rests on the
 typical-only SRAM model), hold is +3.1 ps in the partition's sign-off and +4.8 ps flat, the kit's
@@ -293,8 +297,8 @@ early sign-off of each placed level and the floorplan and scan target check. `ma
 the testbench alone, `make signoff` rebuilds the levels of the four releases to GDS and runs the
 whole sign-off of each of the seven configurations with `--record`, each release followed by its
 project checks, whose failures it counts. With `THREADS=8 SIGNOFF_JOBS=14` on 15 cores and 47 GB
-the five configurations of releases 1.0 to 1.2 took 2 h 46 min from an empty build folder (run 12);
-no clean run of all seven has been made yet. Three sign-off runs side by side took all 47 GB and the
+all seven configurations took 5 h 2 min from an empty build folder (run 14), most of it in the
+seven whole sign-off runs. Three sign-off runs side by side took all 47 GB and the
 kernel stopped one (run 12), so nothing else heavy should share the machine.
 
 Besides the tools listed in `tools/README.rst`, `make signoff` and `make handoff` need what
