@@ -484,7 +484,7 @@ every figure that you integrate against are release 1.2's, and the block
 keeps release 1.0's outline, pins, SRAM and partition places, power grid and
 clock H. Inside both levels the placement, the clock trees, the chains and the
 routing are new. The points below differ from release 1.2. The figures come
-from run 13 and the hand-off built on the release 1.3 commit.
+from run 13 and the hand-off of run 14, built from the release 1.3 files.
 
 - Views: ``make handoff`` writes both levels' views into
   ``build/handoff/vrc_top_1100_spare`` as it does for release 1.2, and adds

@@ -256,7 +256,7 @@ What failed or went unchecked
 - No clean ``make signoff`` of the seven configurations was run in this
   session, so release 1.3 rests on the builds and runs above. Run 14 made it.
 - ``make handoff-spare`` was not run on the release commit, so the release's
-  views and their check are still to be made.
+  views and their check are still to be made. Run 14 made them.
 - ``bash .ci/run`` in a fresh clone of ``4376b3b`` with an empty HOME passed
   16 of 16 steps in 3,172 s, at lower priority while two sign-off runs and a
   layout shared the machine; it was not timed alone.

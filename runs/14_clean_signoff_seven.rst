@@ -41,6 +41,22 @@ and one slew reroute of ``net14040``, to the same final slacks (setup
 ``runs/signoff.csv`` with no difference from the committed table, so every
 recorded figure of run 13 was made again from committed files.
 
+Hand-off
+--------
+
+``make handoff-spare THREADS=8`` then ran in the same clone and build, from
+06:19 to 06:35 UTC. It wrote 76 files (929 MB) into
+``build/handoff/vrc_top_1100_spare``, among them ``spare_list.tsv`` with the
+644 spare cells of the partition and the 798 of the top, and its check of the
+views passed.
+
+::
+
+    PASS  vrc_top_1100_spare/decap: 25432 fill runs: 61913 decap cells of 15816.3 um2 and 22997 plain fillers; ...
+    13 passed, 0 failed
+    PASS  vrc_top_mbist_FF/hold: 8.042 ps, sign-off 8.042 ps, difference -0.000 ps
+    74 passed, 0 failed
+
 What failed or went unchecked
 -----------------------------
 

@@ -43,8 +43,9 @@ placement's band). A clean `make signoff` from a fresh clone of `ecdc88b` (docum
 `ea4aa0f`) rebuilt and signed off all seven configurations of the four releases in one run:
 every one ends in SIGNOFF PASS with `--record`, each release's project checks count 0 failed,
 the DEFs of releases 1.0 to 1.2 and the release 1.3 partition's equal the earlier builds', and the
-recorded figures equal the committed ones (run 14). `make handoff-spare` was not run to its end,
-so the release's views and the hand-off check are still to be made.
+recorded figures equal the committed ones (run 14). `make handoff-spare` in the same clone then
+wrote the release's views, with the list of 1,442 spare cells, into
+`build/handoff/vrc_top_1100_spare` (76 files, 929 MB), and its check passed 74 of 74 items.
 The release's figures below come from run 13. Open items: the top's setup margin is thin
 (+10.1 ps at sign-off, +3.4 ps flat on a tile buffer SRAM's read, whose timing rests on the
 typical-only SRAM model), hold is +3.1 ps in the partition's sign-off and +4.8 ps flat, the kit's
